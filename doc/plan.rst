@@ -1,0 +1,325 @@
+Retry decoder specification
+===========================
+
+The retry decoder recovers a codeword that the main read channel of a
+two-reader (TDMR) hard-disk drive failed to decode. The buffer replays the
+equalized samples of both readers, and the block detects and decodes the
+codeword again. Trial 0 runs without help. Each later trial pins a few of the
+least reliable positions of trial 0 to saturated values in a new sign pattern,
+and detects and decodes again, until the syndrome is zero or the patterns run
+out. The block is one flat, L-shaped hard macro on ASAP7 at 1.125 GHz with 20
+SRAM macros. The ports and registers are specified in :doc:`interface`.
+
+Code
+----
+
+The code is a quasi-cyclic LDPC code of 18,432 bits with 64x64 circulants,
+288 block columns and 32 layers (block rows), so it has 2,048 checks and
+16,384 payload bits (rate 8/9). Circulant (layer *l*, column *c*) with shift
+*s* connects check row *r* of layer *l* to bit ``(r + s) mod 64`` of column
+*c*. Codeword bit *p* is bit ``p mod 64`` (the row) of column ``p / 64``.
+
+Block columns 2k and 2k+1 form pair *k* (144 pairs). A layer that holds one
+column of a pair holds both, so a layer holds 18 pairs and 36 circulants, and
+the base matrix has 1,152 circulants. Both columns of a pair have the same
+degree. Pairs 0 to 111 have degree 4. Of pairs 112 to 143, half have degree 3
+and half degree 5.
+
+Parity bits sit in the odd columns of pairs 112 to 143 (225, 227, ... 287).
+The payload is the other 256 columns in index order: payload column *n* is
+block column *n* for *n* below 224 and block column ``224 + 2(n - 224)``
+above. Because every circulant is a permutation, the 2,048 x 2,048 parity
+part is invertible exactly when its 32 x 32 base is nonsingular over GF(2),
+so the degrees of the parity columns cannot all be even.
+
+The base matrix is made by ``scripts/make_code.py`` and committed as
+generated files (``model/code.json`` and ``rtl/schedule_table.sv``). The
+script rejects a matrix that breaks any of these rules:
+
+* no 4-cycle, so within a pair the shift differences of its layers are all
+  distinct
+* within a pair, two of those differences differ by an odd amount
+* the parity base is nonsingular over GF(2)
+* no two parity columns share a pair
+* the slot rule between consecutive layers (below), layer 31 to layer 0
+  included
+* pairs 71 and 143 are not in layers 0 and 1
+
+Detection
+---------
+
+The channel is written as NRZ, bit *b* as ``x = +1`` for 0 and ``x = -1``
+for 1. Each reader *i* has a programmed four-tap target ``t[i][0..3]``
+(signed 6-bit) and gives a signed 6-bit sample per position.
+
+Two engines run the same windowed soft-output Viterbi algorithm on eight
+states. The state before position *n* is ``4 b[n-1] + 2 b[n-2] + b[n-3]``.
+Input bit *b* moves state *s* to ``4b + (s >> 1)``. Branch index
+``u = 8 b[n] + s`` names the bits ``b[n] .. b[n-3]``.
+
+Each step:
+
+#. Ideal values ``y'[i](u) = t[i][0] x(b[n]) + t[i][1] x(b[n-1]) + t[i][2]
+   x(b[n-2]) + t[i][3] x(b[n-3])``.
+#. Branch metric ``BM(u) = min((e0^2 + e1^2) >> 2, 1023)`` with
+   ``e[i] = y[i] - y'[i](u)``. A pinned position gives ``BM(u) = 1023`` on
+   every branch whose ``b[n]`` differs from the pinned value. A flush step
+   has ``BM(u) = 0`` on every branch.
+#. For each new state *s'*, the predecessors are ``a = 2 (s' mod 4)`` and
+   ``a + 1``. The candidate metrics ``ma`` and ``mb`` are the predecessors'
+   path metrics plus their branch metrics, in 14-bit modulo arithmetic. The
+   difference ``d = mb - ma`` is read as a 14-bit two's-complement number.
+   Predecessor ``a + 1`` wins when ``d < 0``, so ties go to ``a``. The winner's
+   metric becomes the new path metric, and ``rel = min(|d| >> REL_SHIFT, 63)``.
+#. Every state keeps 32 decisions and 32 six-bit reliabilities, index 0 the
+   newest. The new state's entry 0 is ``b[n]`` with reliability 63. Entry *k*
+   (1 to 31) is the winner's entry *k - 1*, and its reliability becomes
+   ``min(R, rel)`` where the winner's and the loser's decisions at *k - 1*
+   differ.
+#. The entry that leaves state 0 (the winner's entry 31, updated by the same
+   rule) is the output for the position 32 steps back.
+
+Path metrics start at 0, decisions at 0 and reliabilities at 63. The
+engine's output is the hard decision *d* and reliability *r* of each
+position. Its channel value is ``+r`` for ``d = 0`` and ``-r`` for ``d = 1``,
+except at a pinned position, where it is ``+127`` or ``-127`` for the pinned
+value 0 or 1.
+
+Engine 0 steps through positions 0 to 9,247 and keeps the outputs for
+positions 0 to 9,215. Engine 1 steps through positions 9,184 to 18,431 and
+then 32 flush steps, and keeps the outputs for positions 9,216 to 18,431. The
+longer engine takes 9,280 steps.
+
+Ranking and retries
+-------------------
+
+During trial 0 the ranker keeps the 64 positions of lowest reliability,
+ordered by reliability and then by position, so rank 1 is the least reliable
+and ties go to the lower position. Both engines' outputs enter it, one each a
+cycle. When detection ends, the 64 entries are written in rank order to the
+rank table (a 64x28 macro). An entry holds the position (bits 14:0), the
+first-pass decision (bit 15) and the reliability (bits 21:16).
+
+With N pins (``PIN_COUNT``, 1 to 6), trial *t* from 1 to ``2^N - 1`` pins
+ranks 1 to N. Rank *i + 1* is pinned to its first-pass decision, inverted
+where bit *i* of *t* is set. The codeword leaves after the first trial that
+converges. If trial ``2^N - 1`` does not converge, the codeword leaves with
+``dec_fail`` set and the hard decisions of that last trial.
+
+Decoder
+-------
+
+The decoder is a layered offset min-sum decoder with 64 lanes. Lane *r*
+serves check row *r* of the current layer. Posteriors *Q* are 8-bit and
+saturate at -127 and +127. Check messages are a sign and a 6-bit magnitude.
+Detection writes each position's channel value as its initial posterior.
+
+A layer handles its 36 edges in a fixed order. The pair in slot *i* (0 to 17)
+gives edge ``2i`` (its even column) and edge ``2i + 1`` (its odd column).
+For each lane and edge *j*:
+
+#. ``T[j] = sat(Q - Rold[j])``, with Q the posterior of the bit that the
+   circulant connects to the lane, and Rold zero in the first iteration of a
+   trial.
+#. ``m[j] = min(|T[j]|, 63)`` and ``s[j] = (T[j] < 0)``. ``min1`` is the
+   smallest *m*, ``idx`` the lowest *j* that has it, ``min2`` the smallest
+   *m* of the other edges, and ``par`` the exclusive OR of all ``s[j]``.
+#. ``Rnew[j]`` has the magnitude ``max(M - OFFSET, 0)``, with
+   ``M = min2`` for ``j = idx`` and ``min1`` otherwise, and is negative when
+   ``par XOR s[j]`` is 1. Rold is formed the same way from the layer's stored
+   ``min1``, ``min2``, ``idx`` and signs.
+#. ``Qnew = sat(T[j] + Rnew[j])`` is written back.
+
+The hard decision of a bit is 1 when its posterior is negative. A trial
+converges at the end of the first layer after which all 2,048 checks are
+satisfied, but never before the end of layer 31 of its first iteration,
+since until then some layers' check bits belong to an earlier codeword. A
+trial that has not converged after ``ITER_CAP`` iterations fails. The
+iteration count of a trial is the iteration in which it stopped.
+
+Memories and data layout
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macros
+     - content
+   * - sample store
+     - 3 x ``fakeram7_2048x39``
+     - word *w* (117 bits across the three) holds positions 9w to 9w + 8,
+       position 9w + q in bits ``12q +: 12`` (reader 0 in the low six bits);
+       bits 116:108 are zero
+   * - posterior banks
+     - 8 x ``fakeram_256x128``
+     - bank *b*, word *k* holds rows 8b to 8b + 7 of pair *k*: bits
+       ``8r +: 8`` are row 8b + r of column 2k, bits ``64 + 8r +: 8`` of
+       column 2k + 1
+   * - check store
+     - 4 x ``fakeram_256x128``
+     - seven 512-bit words a layer: ``min1``, ``min2``, ``idx``, 36 signs
+       for each of the 64 lanes
+   * - lane buffers
+     - 4 x ``fakeram7_64x256``
+     - two buffers of 512-bit words in ping-pong, one word an edge holding
+       the 64 lanes' T values
+   * - rank table
+     - 1 x ``fakeram7_64x28``
+     - the 64 ranked entries
+
+Pipeline and schedule
+---------------------
+
+Every posterior access goes to all eight banks at one word, so the read bus
+is 1,024 bits wide. From the start of decoding, reads take the even cycles
+and writes the odd ones. The column of a pair that is used second waits one
+cycle in a hold register. A cyclic shifter of two registered stages turns a
+column's 64 values into lane order, and its second register is the lane
+input register. An inverse shifter of two stages turns lane results back into
+bank order.
+
+Bank latency is counted in clock edges and is the same for all eight banks.
+From the edge that launches a bank address to the edge at which the lane
+input register captures the value, it is 3 for the even column and 4 for the
+odd column. From the edge at which the lane output register captures a
+result to the edge at which the bank writes it, it is 4 for the even column
+and 3 for the odd column.
+
+Layer *n* of a trial starts its reads at ``D + 50n``, with *D* the start of
+decoding. Pass one of a layer reads its 36 edges, and pass two of the same
+layer runs edge by edge beside pass one of the next layer, reading T back from
+the lane buffer. The lane output register captures edge *j* of layer *n* at
+``D + 50n + 55 + j``, so the pair in slot *i* is written at
+``D + 50n + 59 + 2i``, an odd cycle. The next layer reads the pair in its
+slot *j* at ``D + 50(n + 1) + 2j``. A pair in slot *i* of one layer and slot
+*j* of the next must therefore satisfy ``j >= i + 5``, which is the slot rule
+that the code generator checks. An assertion in the decoder fires on a read
+of a pair with a write still pending.
+
+Each sign change that pass two writes flips the check bits of the other
+layers that hold the column, rotated by the difference of their shifts, and
+pass two sets the layer's own 64 check bits from the signs it writes. The
+zero test of a layer is made after its last write, at most 100 cycles after
+the layer's start, and before the next layer's first write.
+
+The check store is read one layer ahead and written after pass one. The
+initial posteriors of trial 0 are written by detection. The lane buffers
+alternate between layers.
+
+Trial timing
+------------
+
+A trial starts its detection at cycle 0. Both engines finish by cycle 9,280
+plus pipeline, and the last detection write reaches the banks by cycle 9,299.
+Decoding starts at cycle ``D = 9,240``, while the engines are still writing
+pairs 71 and 143, which layers 0 and 1 do not hold. Decoder writes begin at
+``D + 59``, so every detection write falls in a free write cycle. A trial
+that stops after layer *n* (counted from 0 within the trial) ends at most at
+cycle ``9,240 + 50n + 100``, so a trial at the cap of five iterations
+(n = 159) ends by cycle 17,290, against the bound of
+``9,300 + 5 (1,152 x 64 / 64 + 448) = 17,300``.
+
+A codeword is received in 4,608 beats before trial 0 can start, since
+engine 1 starts in the middle of it. The next codeword is accepted once the
+last trial of the current one has ended, while the current one is still being
+sent.
+
+Unit interfaces
+---------------
+
+All units below run on ``clk`` and take ``reset``, the synchronized core
+reset (active high, synchronous). Widths are in brackets.
+
+``sample_store``
+  ``smp_valid``, ``smp_ready``, ``smp_data[48]``, ``smp_last`` (the port);
+  ``accept`` (in: a codeword may be received); ``first_beat`` (out, pulse:
+  beat 0 of a frame accepted); ``stored`` (out, pulse: a correctly framed
+  codeword is complete); ``framing_error`` (out, pulse); ``read_enable``,
+  ``read_address[11]`` (in) and ``read_data[117]`` (out), the data two
+  cycles after the enable.
+
+``joint_detector`` with two ``sova_engine``
+  ``start`` (in, pulse: trial cycle 0); ``taps[48]`` (in: reader 0 taps 0
+  to 3, then reader 1, six bits each); ``rel_shift[3]``; ``pin_valid[6]``,
+  ``pin_position[6][15]``, ``pin_value[6]``; the store's read port;
+  ``rank_valid[2]``, ``rank_position[2][15]``, ``rank_decision[2]``,
+  ``rank_reliability[2][6]`` (out: every kept engine output);
+  ``write_valid`` (out, pulse), ``write_pair[8]``, ``write_data[1024]``
+  (bank *b* at bits ``128b +: 128``), pulses at least four cycles apart,
+  the last by trial cycle 9,296; ``done`` (out, pulse: all writes made).
+
+``ranker``
+  ``clear`` (in, pulse), ``enable`` (in: take candidates); the detector's
+  rank outputs; ``write_start`` (in, pulse: write the table),
+  ``write_done`` (out, pulse); two read ports, ``a`` for the sequencer and
+  ``b`` for AXI: ``read_request``, ``read_index[6]``, ``read_grant``,
+  ``read_valid``, ``read_data[28]``. Port a wins over port b, and both wait
+  while the table is written.
+
+``ldpc_decoder``
+  ``start`` (in, pulse: decoding start D); ``abort`` (in);
+  ``iteration_cap[4]``, ``offset[4]``; the detector's write port;
+  ``done`` (out, pulse), ``converged``, ``iterations[4]``;
+  ``read_enable``, ``read_pair[8]`` (in) and ``read_signs[128]`` (out, two
+  cycles later: bit ``64h + r`` is the hard decision of row *r* of column
+  ``2k + h``), used only while decoding is idle.
+
+``retry_sequencer``
+  Runs trials from ``stored``, drives the detector, ranker and decoder,
+  counts trial cycles, starts ``output_stream``, and gives results,
+  counters and events to ``control_registers``.
+
+``output_stream``
+  ``start`` (in, pulse), ``fail`` (in); the decoder's read port; the
+  decoded stream port; ``done`` (out, pulse: beat 255 accepted).
+
+``control_registers`` and ``axi_lite_slave``
+  The registers of :doc:`interface` on ``axi_clk``, and the core side of
+  every crossing on ``clk``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``clk``
+     - 0.889 ns
+     - core clock
+   * - ``axi_clk``
+     - 1.778 ns
+     - divided from the same source outside the block, edge-aligned with
+       ``clk`` at the ports
+
+Both clocks are timed together, and paths between them are ordinary timed
+paths. A command from AXI crosses as a toggle, so that the core acts on it
+once, and an event from the core crosses as a toggle too. While either domain
+is in reset, both ends of every toggle are held clear, so that a reset of one
+domain alone never shows the other a false toggle.
+
+Every flop has a synchronous reset or none. ``rst_n`` and ``axi_rst_n`` are
+asynchronous, active low, and each passes a two-flop synchronizer in its own
+domain. A clock gate opens on its group's enable or on its domain's
+synchronized reset, so every register sees the reset. Each ready and valid
+port is its register gated by the inverted synchronized reset of its domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - purpose
+   * - ``func``
+     - ``clk`` 0.889 ns, ``axi_clk`` 1.778 ns
+     - operation
+   * - ``shift``
+     - ``clk`` and ``axi_clk`` at 5.0 ns, in phase
+     - scan shift, ``scan_en`` = 1
+
+Uncertainty is 27 ps for setup on ``clk``, 50 ps on ``axi_clk`` and 8 ps for
+hold, in both modes. Corners are SS (0.63 V, 100 C), TT and FF, with 5% OCV
+and a 10% derate on the SRAMs, whose views are typical only.
