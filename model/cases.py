@@ -22,6 +22,8 @@ CASES = {
     "late": dict(seed=464, sigma=6.5, config=CONFIG_RESET),
     "never": dict(seed=0, sigma=7.5, config=0x0000_1251),
     "clean2": dict(seed=1, sigma=3.0, config=CONFIG_RESET),
+    # one detection error, in a column that layer 0 does not hold
+    "stale": dict(seed=108, sigma=3.6, config=CONFIG_RESET),
     "custom": dict(seed=1, sigma=8.4, config=0x0000_2382, target0=0x3E07_0D05, target1=0x3D08_0C04),
 }
 
