@@ -233,9 +233,10 @@ reset (active high, synchronous). Widths are in brackets.
 
 ``sample_store``
   ``smp_valid``, ``smp_ready``, ``smp_data[48]``, ``smp_last`` (the port);
-  ``accept`` (in: a codeword may be received); ``first_beat`` (out, pulse:
-  beat 0 of a frame accepted); ``stored`` (out, pulse: a correctly framed
-  codeword is complete); ``framing_error`` (out, pulse); ``read_enable``,
+  ``first_beat`` (out, pulse: beat 0 of a frame accepted); ``stored`` (out,
+  pulse: a correctly framed codeword is complete, and the store holds it);
+  ``release_hold`` (in, pulse: the held codeword is no longer needed);
+  ``framing_error`` (out, pulse); ``read_enable``,
   ``read_address[11]`` (in) and ``read_data[117]`` (out), the data two
   cycles after the enable.
 
