@@ -313,7 +313,9 @@ Resets
        core has not acted on is dropped.
    * - both low
      - both of the above
-   * - release
-     - Each domain leaves reset two of its clock edges after its reset pin
-       rises. A transfer offered in the first cycle after that waits until
-       the port's ready is high and is then served as normal.
+   * - entry and release
+     - Each domain enters reset at the second of its clock edges that finds
+       its reset pin low, and leaves it at the second edge that finds the pin
+       high. Until it enters, its ports behave as in operation. A transfer
+       offered in the first cycle after it leaves waits until the port's
+       ready is high and is then served as normal.

@@ -186,14 +186,23 @@ module ranker (
   assign a_data = read_data;
   assign b_data = read_data;
 
+  // the lane order that the compare relies on
+  logic [1:0] previous_valid;
+  logic [29:0] previous_position;
+
+  always_ff @(posedge clk) begin
+    previous_valid <= enable ? candidate_valid : 2'b00;
+    previous_position <= candidate_position;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset) begin
       if (enable && candidate_valid == 2'b11)
         assert (candidate_position[14:0] < candidate_position[29:15]);
-      for (int l = 0; l < 2; l++) begin
-        if (enable && candidate_valid[l] && $past(enable) && $past(candidate_valid[l]))
-          assert (candidate_position[15*l +: 15] > $past(candidate_position[15*l +: 15]));
-      end
+      if (enable && candidate_valid[0] && previous_valid[0])
+        assert (candidate_position[14:0] > previous_position[14:0]);
+      if (enable && candidate_valid[1] && previous_valid[1])
+        assert (candidate_position[29:15] > previous_position[29:15]);
       assert (!(writing && insert));
     end
   end
