@@ -1,0 +1,1 @@
+set_opt_config -close_reachable 1
