@@ -1,0 +1,61 @@
+# worst and total slack of one clock's endpoints, in ps
+proc slack_of {corner clock side} {
+  with_output_to_variable ends {
+    report_checks -path_delay $side -corner $corner -path_group $clock -group_path_count 1000000 -slack_max 0 \
+      -format end
+  }
+  set worst ""
+  set total 0.0
+  foreach line [split $ends \n] {
+    if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} {
+      set total [expr {$total + $slack}]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    with_output_to_variable ends {
+      report_checks -path_delay $side -corner $corner -path_group $clock -group_path_count 1 -format end
+    }
+    regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)} $ends -> worst
+  }
+  if {$worst eq ""} {
+    error "no $side path of $clock at the $corner corner"
+  }
+  list $worst $total
+}
+
+# one line for each corner and clock, appended to the run summary
+proc timing_summary {stage} {
+  set summary [open $::results/summary.txt a]
+  foreach corner $::corners {
+    foreach clock {clk axi_clk} {
+      lassign [slack_of $corner $clock max] setup_worst setup_total
+      lassign [slack_of $corner $clock min] hold_worst hold_total
+      set line [format "%-10s %-5s %-8s setup WNS %8.1f TNS %11.1f   hold WNS %7.1f TNS %10.1f" \
+        $stage $corner $clock $setup_worst $setup_total $hold_worst $hold_total]
+      puts $summary $line
+      puts $line
+    }
+  }
+  close $summary
+}
+
+proc note_summary {stage text} {
+  set summary [open $::results/summary.txt a]
+  puts $summary [format "%-10s %s" $stage $text]
+  puts "$stage $text"
+  close $summary
+}
+
+proc cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]} {
+      incr count
+    }
+  }
+  return $count
+}

@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, the SRAMs derated by 10% and the clock
+uncertainty of the specification. Before the clock tree, clocks are ideal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS clk (ps)
+     - TNS clk (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - 1
+     - see record
+     - synthesis
+     - -295 (estimate)
+     - -339,561
+     -
+     -
+     -
+     - 109,875
+     - 16,784
+     - :doc:`run01_first_synthesis`
+   * - 2
+     - see record
+     - global placement, scan stitched
+     - +11.7
+     - 0
+     - not timed
+     - not measured
+     -
+     - 120,296
+     - 19,542
+     - :doc:`run02_first_placement`
