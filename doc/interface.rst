@@ -132,6 +132,40 @@ Ports
      - scan chain outputs, tied low in the RTL and connected by the layout
        flow
 
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the block's registers. Inputs
+are driven by ``BUFx4_ASAP7_75t_L`` and outputs see 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output budget, ``func``
+     - budget, ``shift``
+   * - sample stream
+     - ``clk``
+     - 310 ps
+     - 1,000 ps
+   * - decoded stream
+     - ``clk``
+     - 445 ps
+     - 1,000 ps
+   * - AXI4-Lite and ``irq``
+     - ``axi_clk``
+     - 890 ps
+     - 1,000 ps
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 445 ps (idle)
+     - 1,000 ps
+
+The shift budgets are a fifth of the 5 ns shift period. ``rst_n`` and
+``axi_rst_n`` are asynchronous and reach only their synchronizers, within
+445 ps.
+
 Sample stream
 -------------
 

@@ -23,7 +23,8 @@ Block columns 2k and 2k+1 form pair *k* (144 pairs). A layer that holds one
 column of a pair holds both, so a layer holds 18 pairs and 36 circulants, and
 the base matrix has 1,152 circulants. Both columns of a pair have the same
 degree. Pairs 0 to 111 have degree 4. Of pairs 112 to 143, half have degree 3
-and half degree 5.
+and half degree 5 (the even-numbered pairs 112 to 142 degree 3, the
+odd-numbered ones degree 5).
 
 Parity bits sit in the odd columns of pairs 112 to 143 (225, 227, ... 287).
 The payload is the other 256 columns in index order: payload column *n* is
@@ -44,6 +45,11 @@ script rejects a matrix that breaks any of these rules:
 * the slot rule between consecutive layers (below), layer 31 to layer 0
   included
 * pairs 71 and 143 are not in layers 0 and 1
+
+Consecutive layers share at most three pairs, and no pair lies in three
+consecutive layers. A pair that a layer shares with the next one takes one of
+the layer's first slots, and slot *i + 5* of the next layer. The other pairs
+fill the free slots in a seeded random order.
 
 Detection
 ---------
@@ -79,7 +85,8 @@ Each step:
 #. The entry that leaves state 0 (the winner's entry 31, updated by the same
    rule) is the output for the position 32 steps back.
 
-Path metrics start at 0, decisions at 0 and reliabilities at 63. The
+A pin acts on every step at its position, the warm-up steps of engine 1
+included. Path metrics start at 0, decisions at 0 and reliabilities at 63. The
 engine's output is the hard decision *d* and reliability *r* of each
 position. Its channel value is ``+r`` for ``d = 0`` and ``-r`` for ``d = 1``,
 except at a pinned position, where it is ``+127`` or ``-127`` for the pinned
@@ -324,3 +331,54 @@ port is its register gated by the inverted synchronized reset of its domain.
 Uncertainty is 27 ps for setup on ``clk``, 50 ps on ``axi_clk`` and 8 ps for
 hold, in both modes. Corners are SS (0.63 V, 100 C), TT and FF, with 5% OCV
 and a 10% derate on the SRAMs, whose views are typical only.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized netlist. With a standard-cell
+area A_c and the 20 macros' area A_m = 33,327 um2, the L-shaped core must
+hold ``(A_c + A_m) / 0.46``. The L is the W x H bounding box (W = 1.5 H)
+without its 0.4 W x 0.5 H notch, so its area is ``0.8 W H = 1.2 H^2`` and
+``H = sqrt((A_c + A_m) / (0.46 x 1.2))``. H is rounded up to an even number
+of 0.27 um rows, so that the notch's lower edge lies on a row boundary, and W
+up to a multiple of five 0.054 um sites. The long arm loses its top row,
+whose rail would lie on the notch's edge. With the first synthesis
+(A_c = 16,784 um2) this gives W = 451.98 um, H = 301.32 um, a notch of
+180.79 x 150.66 um and a core of 108,952 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - top-left arm, by the notch's vertical edge
+     - sample stream pins and input registers, the three sample store macros
+       upright and flush with the top edge, the detector engines beside their
+       pins, the ranker and its macro, the sequencer
+   * - inner corner and bottom arm
+     - the lane array and shifters at the centre, the four lane buffers as a
+       2 x 2 block beside it, the posterior banks in two groups of four
+       mirrored about the notch's vertical edge, at equal distance from the
+       shifters and with their pins facing them, and the check store above
+       the left group
+   * - bottom edge
+     - decoded stream and AXI pins
+   * - left edge
+     - scan pins
+
+Every macro's pins face its logic across a channel that is kept free of
+cells, and rows narrower than 14 um beside a macro are removed, so that
+every row keeps its taps. Signals route on M1 to M7. The power grid is M9
+straps over the whole core and M8 straps over the SRAMs, joined to the M1
+and M2 rails and to the SRAMs' M4 pins by via stacks. The supply is fed at
+M9 points on a 50 um bump pitch for each rail.
+
+Scan and test
+-------------
+
+After the floorplan every flop is swapped for a scan flop (SDFH), and after
+global placement the flops are stitched by location into eight chains of
+about 3,060 flops, with a lockup latch wherever a chain passes from ``clk``
+to ``axi_clk`` flops. SDFH has only an inverted output, so the chains invert.
+No chain ends on a synchronizer's first stage. Every clock gate's test enable
+is ``scan_en``.
