@@ -3,7 +3,7 @@ include tools/tools.mk
 SIGNOFF_CONFIG := signoff/retry_decoder.toml
 CODE_RULES := structure girth odd_difference parity_rank slot detection_pairs
 
-.PHONY: code code-check cases model-check bench mutants early ci signoff
+.PHONY: code code-check cases model-check bench bench-ci mutants early ci signoff
 
 # generated code tables and test cases
 code:
@@ -27,13 +27,17 @@ model-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# bench, coverage and mutants, as continuous integration runs them
+bench-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench-ci
+
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
 
 early: $(FLOW_OUT)/stitched.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/stitched.def --out build/signoff/early
 
-ci: code-check model-check bench flow_ci early
+ci: code-check model-check bench-ci flow_ci early
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
