@@ -41,3 +41,14 @@ uncertainty of the specification. Before the clock tree, clocks are ideal.
      - 120,296
      - 19,542
      - :doc:`run02_first_placement`
+   * - 3
+     - see record
+     - global placement, scan stitched, global route estimate
+     - +31.3
+     - 0
+     - not timed
+     - 0 congested regions
+     -
+     - 118,859
+     - 19,508
+     - :doc:`run03_provable_synthesis`
