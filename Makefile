@@ -1,4 +1,6 @@
 include tools/tools.mk
+include tools/checks.mk
+include checks.mk
 
 SIGNOFF_CONFIG := signoff/retry_decoder.toml
 CODE_RULES := structure girth odd_difference parity_rank slot detection_pairs
@@ -37,7 +39,7 @@ mutants:
 early: $(FLOW_OUT)/stitched.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/stitched.def --out build/signoff/early
 
-ci: code-check model-check bench-ci flow_ci early
+ci: code-check model-check bench-ci flow_ci checks_cases checks_placed early
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
