@@ -64,3 +64,8 @@ name = ["scan_in*", "scan_out*", "smp_*", "dec_*", "s_axi_*", "irq"]
 modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+# supply bumps on a 50 um pitch for each rail, written by scripts/feed_points.py from the placed DEF
+[power]
+sources.VDD = [["M9", 8.100, 12.500], ["M9", 62.100, 12.500], ["M9", 116.100, 12.500], ["M9", 159.300, 12.500], ["M9", 213.300, 12.500], ["M9", 267.300, 12.500], ["M9", 310.500, 12.500], ["M9", 364.500, 12.500], ["M9", 407.700, 12.500], ["M9", 8.100, 62.500], ["M9", 62.100, 62.500], ["M9", 116.100, 62.500], ["M9", 159.300, 62.500], ["M9", 213.300, 62.500], ["M9", 267.300, 62.500], ["M9", 310.500, 62.500], ["M9", 364.500, 62.500], ["M9", 407.700, 62.500], ["M9", 8.100, 112.500], ["M9", 62.100, 112.500], ["M9", 116.100, 112.500], ["M9", 159.300, 112.500], ["M9", 213.300, 112.500], ["M9", 267.300, 112.500], ["M9", 310.500, 112.500], ["M9", 364.500, 112.500], ["M9", 407.700, 112.500], ["M9", 8.100, 162.500], ["M9", 62.100, 162.500], ["M9", 116.100, 162.500], ["M9", 159.300, 162.500], ["M9", 213.300, 162.500], ["M9", 267.300, 162.500], ["M9", 8.100, 212.500], ["M9", 62.100, 212.500], ["M9", 116.100, 212.500], ["M9", 159.300, 212.500], ["M9", 213.300, 212.500], ["M9", 267.300, 212.500], ["M9", 8.100, 262.500], ["M9", 62.100, 262.500], ["M9", 116.100, 262.500], ["M9", 159.300, 262.500], ["M9", 213.300, 262.500], ["M9", 267.300, 262.500]]
+sources.VSS = [["M9", 35.100, 37.500], ["M9", 89.100, 37.500], ["M9", 132.300, 37.500], ["M9", 186.300, 37.500], ["M9", 240.300, 37.500], ["M9", 283.500, 37.500], ["M9", 337.500, 37.500], ["M9", 391.500, 37.500], ["M9", 434.700, 37.500], ["M9", 35.100, 87.500], ["M9", 89.100, 87.500], ["M9", 132.300, 87.500], ["M9", 186.300, 87.500], ["M9", 240.300, 87.500], ["M9", 283.500, 87.500], ["M9", 337.500, 87.500], ["M9", 391.500, 87.500], ["M9", 434.700, 87.500], ["M9", 35.100, 137.500], ["M9", 89.100, 137.500], ["M9", 132.300, 137.500], ["M9", 186.300, 137.500], ["M9", 240.300, 137.500], ["M9", 283.500, 137.500], ["M9", 337.500, 137.500], ["M9", 391.500, 137.500], ["M9", 434.700, 137.500], ["M9", 35.100, 187.500], ["M9", 89.100, 187.500], ["M9", 132.300, 187.500], ["M9", 186.300, 187.500], ["M9", 240.300, 187.500], ["M9", 35.100, 237.500], ["M9", 89.100, 237.500], ["M9", 132.300, 237.500], ["M9", 186.300, 237.500], ["M9", 240.300, 237.500], ["M9", 35.100, 287.500], ["M9", 89.100, 287.500], ["M9", 132.300, 287.500], ["M9", 186.300, 287.500], ["M9", 240.300, 287.500]]
