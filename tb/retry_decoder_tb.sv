@@ -37,8 +37,13 @@ module retry_decoder_tb;
   localparam int PORT_ALLOWANCE = 64;
   localparam int GUARD_CYCLES = 9000;
   localparam int ABORT_LATENCY = 400;
+  localparam int ABORT_IN_DECODING = 10000;
   localparam int AXI_TIMEOUT = 20000;
   localparam int CROSSING_WAIT = 24;
+
+  // the stop layer's last write lands 7 cycles before the bound in word 6,
+  // and its zero test falls between the two
+  localparam int DECISION_WINDOW = 7;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -296,6 +301,7 @@ module retry_decoder_tb;
     int last_beat;
     bit codeword;
     bit aborted;
+    bit aborted_known;
   } frame_t;
 
   frame_t frame_queue [$];
@@ -353,7 +359,7 @@ module retry_decoder_tb;
       if (frame.codeword) begin
         codeword_t entry;
         entry.case_id = frame.case_id;
-        entry.check_data = !frame.aborted;
+        entry.check_data = !frame.aborted || frame.aborted_known;
         entry.fail = frame.aborted || case_fail(frame.case_id);
         entry.bound = bound_checks && !frame.aborted;
         entry.end_cycle = core_cycle;
@@ -843,7 +849,7 @@ module retry_decoder_tb;
 
   // stimulus helpers
   task automatic send_frame(input int id, input int first, input int beats, input int last_beat,
-                            input bit codeword, input bit aborted = 1'b0);
+                            input bit codeword, input bit aborted = 1'b0, input bit aborted_known = 1'b0);
     frame_t entry;
     entry.case_id = id;
     entry.first = first;
@@ -851,11 +857,12 @@ module retry_decoder_tb;
     entry.last_beat = last_beat;
     entry.codeword = codeword;
     entry.aborted = aborted;
+    entry.aborted_known = aborted_known;
     frame_queue.push_back(entry);
   endtask
 
-  task automatic send_codeword(input int id, input bit aborted = 1'b0);
-    send_frame(id, 0, SAMPLE_BEATS, SAMPLE_BEATS - 1, 1'b1, aborted);
+  task automatic send_codeword(input int id, input bit aborted = 1'b0, input bit aborted_known = 1'b0);
+    send_frame(id, 0, SAMPLE_BEATS, SAMPLE_BEATS - 1, 1'b1, aborted, aborted_known);
   endtask
 
   task automatic program_case(input int id);
@@ -887,6 +894,9 @@ module retry_decoder_tb;
     if (data > result_word(id, 6))
       fail($sformatf("%s: TRIAL_CYCLES reads %0d, beyond the %0d cycles of its last layer", case_name(id), data,
                      result_word(id, 6)));
+    if (data + DECISION_WINDOW < result_word(id, 6))
+      fail($sformatf("%s: TRIAL_CYCLES reads %0d, before the last write of the layer that ends at %0d", case_name(id),
+                     data, result_word(id, 6)));
     slack = trial_bound(id) - int'(data[15:0]);
     if (slack < least_slack)
       least_slack = slack;
@@ -895,8 +905,12 @@ module retry_decoder_tb;
   endtask
 
   task automatic check_rank(input int id);
-    for (int i = 0; i < 64; i++)
-      expect_register(REG_RANK + 12'(4 * i), result_word(id, 8 + i));
+    logic [31:0] data;
+    for (int i = 0; i < 64; i++) begin
+      read_register(REG_RANK + 12'(4 * i), data);
+      if (data !== result_word(id, 8 + i))
+        fail($sformatf("%s: RANK[%0d] reads 0x%08h, expected 0x%08h", case_name(id), i, data, result_word(id, 8 + i)));
+    end
   endtask
 
   task automatic expect_counts(input int decoded_count, input int failed_count, input int framing_count);
@@ -1105,6 +1119,7 @@ module retry_decoder_tb;
     send_codeword(CLEAN2);
     wait_codewords(1);
     check_result(CLEAN2);
+    check_rank(CLEAN2);
     expect_counts(1, 0, 1);
     if (frames_cut != 0)
       fail("a decoded frame was cut");
@@ -1144,6 +1159,7 @@ module retry_decoder_tb;
     check_irq(0);
     wait_codewords(1);
     check_result(CLEAN2);
+    check_rank(CLEAN2);
     expect_counts(1, 0, 0);
     check_irq(IRQ_DONE);
   endtask
@@ -1229,6 +1245,7 @@ module retry_decoder_tb;
 
     wait_codewords(1, 2 * trial_bound(CUSTOM));
     check_result(CUSTOM);
+    check_rank(CUSTOM);
     expect_counts(1, 0, 1);
     check_irq(IRQ_DONE);
   endtask
@@ -1243,6 +1260,7 @@ module retry_decoder_tb;
     send_codeword(NEVER);
     wait_codewords(1, 2 * case_trials(NEVER) * trial_bound(NEVER));
     check_result(NEVER);
+    check_rank(NEVER);
     expect_counts(0, 1, 0);
     check_irq(IRQ_FAILED);
     write_register(REG_IRQ_STATUS, IRQ_FAILED);
@@ -1285,6 +1303,7 @@ module retry_decoder_tb;
     write_register(REG_IRQ_ENABLE, IRQ_DONE);
     wait_codewords(1);
     check_result(CLEAN2);
+    check_rank(CLEAN2);
     expect_counts(1, 0, 0);
     check_irq(IRQ_DONE);
   endtask
@@ -1301,6 +1320,7 @@ module retry_decoder_tb;
     send_codeword(CLEAN);
     wait_codewords(1);
     check_result(CLEAN);
+    check_rank(CLEAN);
     expect_counts(1, 0, 1);
     check_irq(IRQ_DONE | IRQ_FRAMING);
     write_register(REG_IRQ_STATUS, IRQ_DONE | IRQ_FRAMING);
@@ -1312,6 +1332,7 @@ module retry_decoder_tb;
     send_codeword(CLEAN2);
     wait_codewords(2);
     check_result(CLEAN2);
+    check_rank(CLEAN2);
     expect_counts(2, 0, 2);
     check_irq(IRQ_DONE | IRQ_FRAMING);
   endtask
@@ -1340,6 +1361,7 @@ module retry_decoder_tb;
     source_gap_percent = 0;
     wait_codewords(2);
     check_result(CLEAN2);
+    check_rank(CLEAN2);
     expect_counts(2, 0, 0);
   endtask
 
@@ -1364,8 +1386,9 @@ module retry_decoder_tb;
   // events and commands across the two clocks
   task automatic run_events();
     logic [31:0] mixed;
-    run_limit = 90000;
+    run_limit = 110000;
     load_case(CLEAN);
+    load_case(CLEAN2);
     load_case(STALE);
     load_case(LATE);
     start_up();
@@ -1392,6 +1415,7 @@ module retry_decoder_tb;
     check_irq(0);
     wait_codewords(2);
     check_result(STALE);
+    check_rank(STALE);
     expect_counts(2, 0, 0);
     check_irq(IRQ_DONE);
     write_register(REG_IRQ_STATUS, IRQ_DONE);
@@ -1420,6 +1444,9 @@ module retry_decoder_tb;
     check_irq(IRQ_FAILED);
     write_register(REG_IRQ_STATUS, IRQ_FAILED);
 
+    // the aborted trial 0 never finished its detection, so the table is still stale's
+    check_rank(STALE);
+
     // configuration written in mid-codeword applies from the next one
     program_case(LATE);
     send_codeword(LATE);
@@ -1442,8 +1469,26 @@ module retry_decoder_tb;
     sink_hold = 1'b0;
     wait_codewords(4);
     check_result(LATE);
+    check_rank(LATE);
     expect_counts(1, 1, 1);
     check_irq(IRQ_DONE);
+    write_register(REG_IRQ_STATUS, IRQ_DONE);
+
+    // ABORT in the decoding of trial 0 of clean2. Its detector output has no
+    // errors, so no posterior changes sign in the first iteration, and the
+    // hard decisions sent are its payload at any point after the last
+    // detection write
+    program_case(CLEAN2);
+    send_codeword(CLEAN2, 1'b1, 1'b1);
+    wait_source_idle();
+    core_wait(ABORT_IN_DECODING);
+    write_register(REG_COMMAND, COMMAND_ABORT);
+    guard_until = 0;
+    wait_codewords(5, ABORT_LATENCY + DECODED_BEATS);
+    expect_register(REG_RESULT, 32'h0001_0001, 32'h0001_007F);
+    expect_counts(1, 2, 1);
+    check_irq(IRQ_FAILED);
+    check_rank(CLEAN2);
   endtask
 
   // test selection
