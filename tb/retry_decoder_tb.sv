@@ -1140,6 +1140,9 @@ module retry_decoder_tb;
     send_codeword(CLEAN);
     wait_decoded(100);
     sink_hold = 1'b1;
+
+    // one rank read, an odd number of commands, before the core reset alone
+    expect_register(REG_RANK + 12'd20, result_word(CLEAN, 13));
     core_wait(20);
     core_reset_assert();
     expect_register(REG_STATUS, 32'h2, 32'h2);
@@ -1177,6 +1180,9 @@ module retry_decoder_tb;
     if (case_uses_defaults(CUSTOM))
       fail("case custom uses the reset configuration");
     write_register(REG_IRQ_ENABLE, IRQ_DONE | IRQ_FRAMING);
+
+    // one CLEAR_COUNTS, an odd number of commands, before the AXI resets alone
+    write_register(REG_COMMAND, COMMAND_CLEAR_COUNTS);
     program_case(CUSTOM);
     send_frame(CUSTOM, 0, 8, 7, 1'b0);
     wait_framing(1);
