@@ -197,11 +197,13 @@ class Checker:
         target = float(self.settings["utilization"])
         core = polygon_area(self.design.outline)
         placed = self.area_of(self.design, False) / core
+        print(f"core {core:.1f} um2, placed utilization {100 * placed:.2f}%")
         if placed < target - TOLERANCE or placed > target + float(self.settings["utilization_growth"]):
             self.fail(f"placed utilization {100 * placed:.1f}% lies outside {100 * target:.0f}% to "
                       f"{100 * (target + float(self.settings['utilization_growth'])):.0f}%")
         if start:
             initial = self.area_of(start, True) / polygon_area(start.outline)
+            print(f"synthesized cells and macros fill {100 * initial:.2f}% of the core")
             if abs(initial - target) > TOLERANCE:
                 self.fail(f"synthesized cells and macros fill {100 * initial:.2f}% of the core, not {100 * target:.0f}%")
 
