@@ -1,0 +1,73 @@
+ROUTE_BUILD ?= build/route
+ROUTE_THREADS ?= 8
+ROUTE_LOGS := $(ROUTE_BUILD)/logs
+ROUTE_VIEWS := $(ROUTE_BUILD)/views
+ROUTE_ENV := FLOW_DIR=flow FLOW_OUT=$(ROUTE_BUILD) FLOW_HOOKS=tools/hooks THREADS=$(ROUTE_THREADS) SDC_FILE=constraints/func.sdc
+ROUTE_PNR := laypnr -threads $(ROUTE_THREADS) -exit
+ROUTE_CORNERS := slow typical fast
+ROUTE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(FLOW_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+ROUTE_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+SIGNOFF_ROUTE_CONFIG ?= signoff/retry_decoder.toml
+
+.PHONY: cts groute droute eco gds views layout_picture route signoff_timing
+
+cts: $(ROUTE_BUILD)/cts.odb
+groute: $(ROUTE_BUILD)/groute.odb
+droute: $(ROUTE_BUILD)/route.odb
+eco: $(ROUTE_BUILD)/final.def
+gds: $(ROUTE_BUILD)/final.gds
+views: $(foreach corner,$(ROUTE_CORNERS),$(ROUTE_VIEWS)/$(DESIGN_TOP)_$(corner).lib $(ROUTE_VIEWS)/$(DESIGN_TOP)_$(corner).spef) \
+  $(foreach kind,v sdc lef,$(ROUTE_VIEWS)/$(DESIGN_TOP).$(kind))
+layout_picture: doc/layout.png
+route: eco gds views layout_picture
+
+# The placement stays as it is: every later stage works on a copy.
+$(ROUTE_BUILD)/placed.odb: $(FLOW_OUT)/stitched.def
+	@mkdir -p $(ROUTE_LOGS)
+	cp $(FLOW_OUT)/stitched.odb $@
+
+$(ROUTE_BUILD)/cts.odb: $(ROUTE_BUILD)/placed.odb constraints/func.sdc flow/cts.tcl flow/corners.tcl flow/summary.tcl tools/hooks/cts.tcl
+	rm -f $(ROUTE_BUILD)/summary.txt
+	$(ROUTE_ENV) $(ROUTE_PNR) flow/cts.tcl > $(ROUTE_LOGS)/cts.log 2>&1 || { tail -20 $(ROUTE_LOGS)/cts.log; exit 1; }
+
+$(ROUTE_BUILD)/groute.odb: $(ROUTE_BUILD)/cts.odb flow/groute.tcl tools/hooks/groute.tcl
+	$(ROUTE_ENV) $(ROUTE_PNR) flow/groute.tcl > $(ROUTE_LOGS)/groute.log 2>&1 || { tail -20 $(ROUTE_LOGS)/groute.log; exit 1; }
+
+$(ROUTE_BUILD)/route.odb: $(ROUTE_BUILD)/groute.odb flow/droute.tcl tools/hooks/droute.tcl
+	$(ROUTE_ENV) $(ROUTE_PNR) flow/droute.tcl > $(ROUTE_LOGS)/droute.log 2>&1 || { tail -20 $(ROUTE_LOGS)/droute.log; exit 1; }
+
+$(ROUTE_BUILD)/final.def: $(ROUTE_BUILD)/route.odb flow/eco.tcl tools/hooks/eco.tcl
+	$(ROUTE_ENV) $(ROUTE_PNR) flow/eco.tcl > $(ROUTE_LOGS)/eco.log 2>&1 || { tail -20 $(ROUTE_LOGS)/eco.log; exit 1; }
+	@grep -E '^(droute|eco) ' $(ROUTE_BUILD)/summary.txt
+
+$(ROUTE_BUILD)/final.gds: $(ROUTE_BUILD)/final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(ROUTE_LEFS),--lef $(lef)) $(foreach gds,$(ROUTE_CELL_GDS),--gds $(gds)) \
+	  --black-box '^fakeram' --top $(DESIGN_TOP) --out $@ > $(ROUTE_LOGS)/gds.log 2>&1 || { tail -20 $(ROUTE_LOGS)/gds.log; exit 1; }
+	@tail -1 $(ROUTE_LOGS)/gds.log
+
+# Every view comes from a session with one corner, and from the constraints without the input driver, which
+# would otherwise be counted into every arc of the timing model.
+$(ROUTE_VIEWS)/views.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(ROUTE_VIEWS)/$(DESIGN_TOP)_%.lib: $(ROUTE_BUILD)/final.def $(ROUTE_VIEWS)/views.sdc flow/views.tcl
+	$(ROUTE_ENV) VIEW_CORNER=$* VIEW_SDC=$(ROUTE_VIEWS)/views.sdc $(ROUTE_PNR) flow/views.tcl \
+	  > $(ROUTE_LOGS)/views_$*.log 2>&1 || { tail -20 $(ROUTE_LOGS)/views_$*.log; exit 1; }
+
+# the netlist, the constraints and the abstract come from the typical session, each SPEF from its own
+$(foreach kind,v sdc lef,$(ROUTE_VIEWS)/$(DESIGN_TOP).$(kind)): $(ROUTE_VIEWS)/$(DESIGN_TOP)_typical.lib ;
+$(ROUTE_VIEWS)/$(DESIGN_TOP)_%.spef: $(ROUTE_VIEWS)/$(DESIGN_TOP)_%.lib ;
+
+$(ROUTE_BUILD)/layout.png: $(ROUTE_BUILD)/final.def scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(ROUTE_LEFS),--lef $(lef)) --macro '^fakeram' --top $(DESIGN_TOP) --width 1000 --out $@ \
+	  > $(ROUTE_LOGS)/picture.log 2>&1 || { tail -20 $(ROUTE_LOGS)/picture.log; exit 1; }
+
+doc/layout.png: $(ROUTE_BUILD)/layout.png
+	cp $< $@
+
+signoff_timing: $(ROUTE_BUILD)/final.gds
+	signoff run $(SIGNOFF_ROUTE_CONFIG) --only slack,electrical,clocks,parasitics,corners -j 4 --out $(ROUTE_BUILD)/signoff_timing
