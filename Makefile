@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/checks.mk
 include checks.mk
+include tools/route.mk
 
 SIGNOFF_CONFIG := signoff/retry_decoder.toml
 CODE_RULES := structure girth odd_difference parity_rank slot detection_pairs

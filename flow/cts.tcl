@@ -76,6 +76,44 @@ foreach entry $crossing {
 }
 note_summary pins "[llength $crossing] bottom pins moved off the strap columns"
 
+# port buffers
+# Every port that switches must meet a buffer of its own, not the logic. Ports whose net reaches any other cell
+# get one at the pin. The clock ports get their trees, and scan_en already drives a buffer tree.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set buffered 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getName] in {clk axi_clk}} continue
+  set direct 0
+  foreach term [$net getITerms] {
+    if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {!$direct} continue
+  # the port keeps a net of its own name, so that a netlist written from the layout has no second driver on it
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$buffered]
+  set port_net_name [$net getName]
+  $net rename port_buffer_net_$buffered
+  set outer [odb::dbNet_create $block $port_net_name]
+  $port connect $outer
+  if {[$port getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $outer
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [expr {max([$box xMin] - [$port_buffer getWidth], 0)}] [expr {max([$box yMin] - [$port_buffer getHeight], 0)}]
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+global_connect
+detailed_placement
+note_summary pins "$buffered ports given a buffer of their own"
+
+# clock trees
 # The SRAM clock pins stay on the gated nets of their wrappers, so the tree builder balances each macro with the
 # registers through its clock gate and drives the gated net itself.
 clock_tree_synthesis {*}$tree_options
@@ -89,7 +127,6 @@ set core_arrival [mean_clock_arrival clk slow]
 set axi_net [get_nets -of_objects [get_ports axi_clk]]
 set axi_pin [lindex [[[ord::get_db_block] findBTerm axi_clk] getBPins] 0]
 set pin_box [lindex [$axi_pin getBoxes] 0]
-set dbu [[ord::get_db_block] getDefUnits]
 set chain_location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMax] / double($dbu) + 2.0}]]
 set chain_cell BUFx4_ASAP7_75t_L
 set axi_start [mean_clock_arrival axi_clk slow]
@@ -114,10 +151,24 @@ estimate_parasitics -placement
 report_clock_latency -digits 1 > $reports/tree_latency.rpt
 report_clock_skew -digits 1 > $reports/tree_skew.rpt
 timing_summary tree
+set offsets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend offsets [expr {[clock_arrival [get_pins [$inst getName]/clk] slow] - $core_arrival}]
+  }
+}
+note_summary tree [format "SRAM clock pins %.1f to %.1f ps from the register mean (slow)" \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 note_summary tree "cells [cell_count], tree [expr {[clock seconds] - $started}] s"
 
 # repair at both corners
-repair_design
+# The constraints hold scan_en at 0, so repairs would leave its buffer tree alone, but its slews must still meet
+# the library's limit. Its case analysis is lifted while the limits are repaired, and slews and loads keep a
+# tenth of their limits in hand for the routed wires.
+unset_case_analysis [get_ports scan_en]
+set limit_margin 10
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
@@ -129,6 +180,8 @@ report_clock_skew -digits 1 > $reports/cts_skew.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} > $reports/cts_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/cts_hold.rpt
 timing_summary cts
+lassign [buffer_tree [get_nets -of_objects [get_ports scan_en]]] buffers fanout
+note_summary cts "scan_en tree $buffers buffers, largest fanout $fanout"
 note_summary cts "cells [cell_count], runtime [expr {[clock seconds] - $started}] s"
 
 write_db $results/cts.odb

@@ -16,20 +16,6 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/droute.tc
 set reports $results/reports
 file mkdir $reports
 
-proc marker_count {file} {
-  set count 0
-  if {[file exists $file]} {
-    set markers [open $file]
-    while {[gets $markers line] >= 0} {
-      if {[string match "violation type:*" $line]} {
-        incr count
-      }
-    }
-    close $markers
-  }
-  return $count
-}
-
 # detailed route
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
@@ -50,9 +36,11 @@ write_db $results/route.odb
 write_def $results/route.def
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} > $reports/route_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/route_hold.rpt
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_limits.rpt
+set_case_analysis 0 [get_ports scan_en]
 timing_summary droute
 note_summary droute "cells [cell_count], runtime [expr {[clock seconds] - $started}] s"

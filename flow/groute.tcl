@@ -20,27 +20,17 @@ file mkdir $reports
 set_global_routing_layer_adjustment $signal_layers 0.25
 file delete -force $reports/congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
-proc congested_regions {file} {
-  set regions 0
-  if {[file exists $file]} {
-    set congestion [open $file]
-    while {[gets $congestion line] >= 0} {
-      if {[string match "violation type:*" $line]} {
-        incr regions
-      }
-    }
-    close $congestion
-  }
-  return $regions
-}
 note_summary groute "congested regions [congested_regions $reports/congestion.rpt], route [expr {[clock seconds] - $started}] s"
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} > $reports/groute_setup_before.rpt
-timing_summary routed
+timing_summary global
 
 # repair on global routes
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+set limit_margin 10
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin
@@ -50,7 +40,9 @@ check_placement
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} > $reports/groute_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/groute_hold.rpt
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_limits.rpt
+set_case_analysis 0 [get_ports scan_en]
 timing_summary groute
 note_summary groute "cells [cell_count], congested regions [congested_regions $reports/congestion_repaired.rpt], runtime [expr {[clock seconds] - $started}] s"
 

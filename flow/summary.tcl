@@ -59,3 +59,64 @@ proc cell_count {} {
   }
   return $count
 }
+
+# mean of the early and late arrival of a rising clock at a pin, in ps
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 3 $pin
+  }
+  if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+# buffers and inverters in the tree that drives a net, and the largest fanout in it
+proc buffer_tree {net} {
+  set buffers 0
+  set fanout 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set fanout [expr {max($fanout, [llength $loads])}]
+    foreach load $loads {
+      set cell [get_cells -of_objects $load]
+      if {[get_property [get_lib_cells -of_objects $cell] is_buffer] || [get_property [get_lib_cells -of_objects $cell] is_inverter]} {
+        incr buffers
+        lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+  list $buffers $fanout
+}
+
+# markers in a report of the detailed router
+proc marker_count {file} {
+  set count 0
+  if {[file exists $file]} {
+    set markers [open $file]
+    while {[gets $markers line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr count
+      }
+    }
+    close $markers
+  }
+  return $count
+}
+
+# regions over the adjusted capacity in a congestion report of the global router
+proc congested_regions {file} {
+  set regions 0
+  if {[file exists $file]} {
+    set congestion [open $file]
+    while {[gets $congestion line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr regions
+      }
+    }
+    close $congestion
+  }
+  return $regions
+}

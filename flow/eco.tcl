@@ -1,0 +1,74 @@
+source $::env(FLOW_DIR)/settings.tcl
+set corners {slow fast}
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/summary.tcl
+set started [clock seconds]
+read_db $results/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set route_options {}
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/eco.tcl]} {
+  source $::env(FLOW_HOOKS)/eco.tcl
+}
+set reports $results/reports
+set rules $platform/rcx_patterns.rules
+
+# misses on extracted wires
+extract_parasitics -for_timing -ext_model_file $rules
+# Hold at the fast corner reads about 2 ps better here than in sign-off's own extraction, so ends that meet it by
+# less than the margin are repaired too.
+set setup_margin 5
+set hold_margin 5
+set misses 0
+unset_case_analysis [get_ports scan_en]
+with_output_to_variable limits {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set_case_analysis 0 [get_ports scan_en]
+set limit_misses [regexp -all {\(VIOLATED\)} $limits]
+foreach corner $corners {
+  foreach clock {clk axi_clk} {
+    lassign [slack_of $corner $clock max] setup_worst
+    lassign [slack_of $corner $clock min] hold_worst
+    if {$setup_worst < 0 || $hold_worst < $hold_margin} {
+      incr misses
+    }
+  }
+}
+
+# repair round on the routed database
+# Fillers come out so repair cells find room. Nets whose cells moved or changed lose their wires at the end of
+# the incremental global route, and the detailed router routes them again beside the standing wires.
+if {$misses || $limit_misses} {
+  remove_fillers
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  set limit_margin 10
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports/eco_drc.rpt {*}$route_options
+  note_summary eco "router markers [marker_count $reports/eco_drc.rpt]"
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  global_connect
+  check_placement
+}
+note_summary eco "corners and clocks under the margins: $misses, limit violations: $limit_misses"
+write_db $results/final.odb
+write_def $results/final.def
+
+if {$misses || $limit_misses} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+timing_summary eco
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} > $reports/final_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/final_hold.rpt
+note_summary eco "cells [cell_count], runtime [expr {[clock seconds] - $started}] s"
