@@ -1,10 +1,13 @@
 include = "signoff/retry_decoder.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
+# about 135,000 placed cells and 24,500 flops: every tool time-out is tripled
+patience = 3
 
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/layout/stitched.def"
+def = "build/route/final.def"
+gds = "build/route/final.gds"
 
 [[mode]]
 name = "func"
