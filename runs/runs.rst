@@ -52,3 +52,14 @@ uncertainty of the specification. Before the clock tree, clocks are ideal.
      - 118,859
      - 19,508
      - :doc:`run03_provable_synthesis`
+   * - 4
+     - see record
+     - detailed route, ECO, GDS
+     - +30.4
+     - 0
+     - +10.1 (FF)
+     - about 3,100 congested regions at global route
+     - 110 router markers
+     - 135,786
+     - not measured
+     - :doc:`run04_first_route`

@@ -44,17 +44,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the shifted bit for half a cycle where a chain passes from clk to axi_clk flops"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_arprot", "s_axi_awprot", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "the slave ignores the AXI protection attributes, and no register field lies in write data bits 22, 23, 30 and 31"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each through a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "while shifting, the synchronizer stages are links of the scan chains"
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
