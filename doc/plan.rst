@@ -373,6 +373,16 @@ straps over the whole core and M8 straps over the SRAMs, joined to the M1
 and M2 rails and to the SRAMs' M4 pins by via stacks. The supply is fed at
 M9 points on a 50 um bump pitch for each rail.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit 4adc49b, with the outline that 46%
+utilization gives for its synthesized netlist, as the floorplan check
+measures it: a bounding box of 452.79 x 301.86 um without a notch of
+181.12 x 150.93 um, so a die and core of 109,343 um2, of which the
+synthesized cells and the macros fill 45.88%. A later change to the RTL
+needs a reason from a report, a review or a failing test.
+
 Scan and test
 -------------
 
