@@ -304,7 +304,8 @@ Clocks, resets and modes
        ``clk`` at the ports
 
 Both clocks are timed together, and paths between them are ordinary timed
-paths. A command from AXI crosses as a toggle, so that the core acts on it
+paths. Their trees are balanced against each other within 44.5 ps (5% of the
+``clk`` period) at every corner. A command from AXI crosses as a toggle, so that the core acts on it
 once, and an event from the core crosses as a toggle too. While either domain
 is in reset, both ends of every toggle are held clear, so that a reset of one
 domain alone never shows the other a false toggle.
