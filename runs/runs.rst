@@ -63,3 +63,14 @@ uncertainty of the specification. Before the clock tree, clocks are ideal.
      - 135,786
      - not measured
      - :doc:`run04_first_route`
+   * - 5
+     - see record
+     - first full sign-off run, stopped
+     - +37.5 (sign-off)
+     - 0
+     - +7.6 (FF)
+     -
+     - not run
+     - 135,786
+     - not measured
+     - :doc:`run05_first_signoff`
