@@ -109,6 +109,8 @@ foreach port [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   incr buffered
 }
+# Repairs would take these buffers out again where a path is short, as on the reset inputs.
+set_dont_touch [get_cells port_buffer_*]
 global_connect
 detailed_placement
 note_summary pins "$buffered ports given a buffer of their own"

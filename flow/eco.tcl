@@ -71,4 +71,6 @@ if {$misses || $limit_misses} {
 timing_summary eco
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} > $reports/final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/final_hold.rpt
+set bare [bare_ports]
+note_summary eco "ports without a buffer of their own: [llength $bare] [lrange $bare 0 9]"
 note_summary eco "cells [cell_count], runtime [expr {[clock seconds] - $started}] s"

@@ -120,3 +120,19 @@ proc congested_regions {file} {
   }
   return $regions
 }
+
+# ports other than the clocks whose net reaches a cell that is not a buffer
+proc bare_ports {} {
+  set bare {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getName] in {clk axi_clk}} continue
+    foreach term [$net getITerms] {
+      if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
+        lappend bare [$port getName]
+        break
+      }
+    }
+  }
+  return $bare
+}
