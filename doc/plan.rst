@@ -369,10 +369,17 @@ whose rail would lie on the notch's edge. With the first synthesis
 
 Every macro's pins face its logic across a channel that is kept free of
 cells, and rows narrower than 14 um beside a macro are removed, so that
-every row keeps its taps. Signals route on M1 to M7. The power grid is M9
-straps over the whole core and M8 straps over the SRAMs, joined to the M1
-and M2 rails and to the SRAMs' M4 pins by via stacks. The supply is fed at
-M9 points on a 50 um bump pitch for each rail.
+every row keeps its taps. The two lane-buffer columns stand back to back
+1.08 um apart. Signals route on M2 to M7. The power grid is 1.6 um M9
+straps over the whole core, VDD and VSS alternating every 5.4 um, each with
+a 0.544 um M7 strap under it. Via stacks join the M7 straps to the M1 and M2
+rails and to the SRAMs' M4 supply pins. M7 carries the straps because a
+stack from M2 straight to M9 would leave M7 pads as wide as the M9 strap,
+over M7's width limit of 0.64 um. M8 carries no straps, since a stack from
+M7 to M9 would land on an M8 strap of its own net and double the cuts. Bottom
+pins keep two tracks clear of each strap column, where the stacks leave pads
+at the die edge. The supply is fed at M9 points on a 50 um bump pitch for
+each rail.
 
 RTL freeze
 ----------

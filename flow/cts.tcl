@@ -15,103 +15,13 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/cts.tcl]}
 }
 set reports $results/reports
 file mkdir $reports
-
-# bottom pins clear of the grid
-# Where an M9 strap crosses the bottom rail, the via stack down to M2 leaves an M5 pad at the die edge, which
-# shorts any bottom pin that lies under the strap. Such pins move to the nearest free track beside the strap.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set pin_layer [[ord::get_db_tech] findLayer $pin_vertical_layer]
-set tracks [[$block findTrackGrid $pin_layer] getGridX]
-set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-set die_bottom [[$block getDieArea] yMin]
-set straps {}
-for {set x $vertical_offset} {$x < [[$block getDieArea] xMax] / double($dbu)} {set x [expr {$x + $vertical_pitch}]} {
-  lappend straps [expr {round(($x - $vertical_width / 2) * $dbu) - 2 * $pitch}] \
-    [expr {round(($x + $vertical_width / 2) * $dbu) + 2 * $pitch}]
-}
-set taken {}
-set crossing {}
-foreach port [$block getBTerms] {
-  foreach pin [$port getBPins] {
-    foreach box [$pin getBoxes] {
-      if {[$box getTechLayer] ne $pin_layer || [$box yMin] != $die_bottom} continue
-      set center [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend taken $center
-      foreach {left right} $straps {
-        if {[$box xMax] > $left && [$box xMin] < $right} {
-          lappend crossing [list [$port getName] $center [$box getDX] [$box getDY]]
-        }
-      }
-    }
-  }
-}
-foreach entry $crossing {
-  lassign $entry name center width length
-  set best ""
-  set index [lsearch -sorted -integer -bisect $tracks $center]
-  for {set step 0} {$best eq "" && $step < 1000} {incr step} {
-    foreach track [list [lindex $tracks [expr {$index - $step}]] [lindex $tracks [expr {$index + 1 + $step}]]] {
-      if {$track eq "" || $best ne ""} continue
-      set free 1
-      foreach {left right} $straps {
-        if {$track + $width / 2 > $left && $track - $width / 2 < $right} {
-          set free 0
-        }
-      }
-      foreach other $taken {
-        if {abs($other - $track) < 2 * $pitch} {
-          set free 0
-        }
-      }
-      if {$free} {
-        set best $track
-      }
-    }
-  }
-  set taken [lreplace $taken [lsearch $taken $center] [lsearch $taken $center]]
-  lappend taken $best
-  place_pin -pin_name $name -layer $pin_vertical_layer -pin_size [list [expr {double($width) / $dbu}] [expr {double($length) / $dbu}]] \
-    -location [list [expr {double($best) / $dbu}] [expr {double($die_bottom + $length / 2) / $dbu}]]
-}
-note_summary pins "[llength $crossing] bottom pins moved off the strap columns"
 
 # port buffers
-# Every port that switches must meet a buffer of its own, not the logic. Ports whose net reaches any other cell
-# get one at the pin. The clock ports get their trees, and scan_en already drives a buffer tree.
-set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set buffered 0
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getName] in {clk axi_clk}} continue
-  set direct 0
-  foreach term [$net getITerms] {
-    if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
-      set direct 1
-    }
-  }
-  if {!$direct} continue
-  # the port keeps a net of its own name, so that a netlist written from the layout has no second driver on it
-  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$buffered]
-  set port_net_name [$net getName]
-  $net rename port_buffer_net_$buffered
-  set outer [odb::dbNet_create $block $port_net_name]
-  $port connect $outer
-  if {[$port getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $outer
-    [$buffer findITerm Y] connect $net
-  } else {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $outer
-  }
-  set box [[lindex [$port getBPins] 0] getBBox]
-  $buffer setLocation [expr {max([$box xMin] - [$port_buffer getWidth], 0)}] [expr {max([$box yMin] - [$port_buffer getHeight], 0)}]
-  $buffer setPlacementStatus PLACED
-  incr buffered
-}
-# Repairs would take these buffers out again where a path is short, as on the reset inputs.
-set_dont_touch [get_cells port_buffer_*]
-global_connect
+# scan ports joined the logic at stitching, after the placement stage buffered the others
+source $::env(FLOW_DIR)/port_buffers.tcl
+set buffered [buffer_ports_kept {clk axi_clk}]
 detailed_placement
 note_summary pins "$buffered ports given a buffer of their own"
 

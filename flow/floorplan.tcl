@@ -91,9 +91,11 @@ foreach i {0 1 2 3} left [lrange $banks 0 3] right [lrange $banks 4 7] {
 
 # lane buffers
 lassign [macro_size $buffer_master] buffer_width buffer_height
+# The two columns stand back to back with a gap, since their widths are off the site grid and abutting edges
+# would leave a sliver of 14 nm between their obstructions.
 foreach name $buffers column {0 1 0 1} row {0 0 1 1} {
-  put_macro $name [expr {$notch_x - $buffer_width + $column * $buffer_width}] \
-    [expr {$row_gap + $row * ($buffer_height + $stack_gap)}] [lindex {R0 MY} $column]
+  set x [expr {$column ? ceil(($notch_x + $column_gap / 2) / $site_width) * $site_width : $notch_x - $column_gap / 2 - $buffer_width}]
+  put_macro $name $x [expr {$row_gap + $row * ($buffer_height + $stack_gap)}] [lindex {R0 MY} $column]
 }
 
 # check store
@@ -172,7 +174,16 @@ set_io_pin_constraint -region bottom:$pin_margin-[expr {$control_end - $pin_marg
 set_io_pin_constraint -region bottom:[expr {$notch_x - $core_half}]-[expr {$notch_x + $core_half}] \
   -pin_names [lmap port [get_ports {dec_* clk rst_n}] {get_name $port}]
 set_io_pin_constraint -region left:* -pin_names [lmap port [get_ports {scan_en scan_in[*] scan_out[*]}] {get_name $port}]
-place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer
+
+# Where a strap crosses the bottom rail, the via stack leaves pads on every layer up to M7 at the die edge, so
+# bottom pins keep two tracks clear of each strap column.
+set pin_pitch [[[ord::get_db_tech] findLayer $pin_vertical_layer] getPitch]
+set clearance [expr {$under_width / 2 + 2.0 * $pin_pitch / $dbu}]
+set excluded {}
+for {set x $vertical_offset} {$x < $width} {set x [expr {$x + $vertical_pitch / 2}]} {
+  lappend excluded -exclude bottom:[format %.3f [expr {max($x - $clearance, 0)}]]-[format %.3f [expr {$x + $clearance}]]
+}
+place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer {*}$excluded
 
 write_db $results/floorplan.odb
 write_def $results/floorplan.def

@@ -12,19 +12,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M9 -width $vertical_width -pitch $vertical_pitch -offset $vertical_offset
+# M7 runs under each M9 strap. A stack from M2 straight to M9 would leave M7 pads as wide as the strap, over
+# M7's 0.64 um width limit.
+add_pdn_stripe -grid core -layer M7 -width $under_width -pitch $vertical_pitch -offset $vertical_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $vertical_width -pitch $vertical_pitch -offset $vertical_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $lower_cut_pitch
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $lower_cut_pitch
+add_pdn_connect -grid core -layers {M7 M9} -cut_pitch $upper_cut_pitch
 
 # sram pins
-# M8 runs over the SRAMs alone: over the rows it would cover rails of the other net, which then could never
-# reach M9 (PDN-0179). The rank table is too short for a pair of straps.
-define_pdn_grid -macro -name sram -cells [join [lrange $macro_masters 0 2] |] -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M8 -width $horizontal_width -pitch $horizontal_pitch -offset $horizontal_offset
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch $lower_cut_pitch
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $upper_cut_pitch
-define_pdn_grid -macro -name table -cells [lindex $macro_masters 3] -voltage_domains CORE
-add_pdn_connect -grid table -layers {M4 M9} -cut_pitch $lower_cut_pitch
+# The M7 straps cross every SRAM's M4 supply pins. M8 carries no straps, since a via stack from M7 to M9 would
+# land on an M8 strap of its own net and double the cuts there.
+define_pdn_grid -macro -name sram -cells [join $macro_masters |] -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch $lower_cut_pitch
 
 pdngen
 foreach net {VDD VSS} {

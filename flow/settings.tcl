@@ -38,6 +38,7 @@ set pin_channel 10.0
 set row_gap 14.04
 set input_strip 16.2
 set stack_gap 1.08
+set column_gap 1.08
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L
@@ -56,9 +57,7 @@ set rail_width 0.018
 set vertical_pitch 10.8
 set vertical_width 1.6
 set vertical_offset 2.7
-set horizontal_width 1.6
-set horizontal_pitch 10.8
-set horizontal_offset 2.7
+set under_width 0.544
 set upper_cut_pitch 0.114
 set lower_cut_pitch 0.078
 

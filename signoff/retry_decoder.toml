@@ -4,10 +4,14 @@ related_clocks = [["clk", "axi_clk"]]
 # about 135,000 placed cells and 24,500 flops: every tool time-out is tripled
 patience = 3
 
+[vars]
+# the folder of the routed layout; '-D route=FOLDER' judges another copy of it
+route = "build/route"
+
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/route/final.def"
-gds = "build/route/final.gds"
+def = "$route/final.def"
+gds = "$route/final.gds"
 
 [[mode]]
 name = "func"

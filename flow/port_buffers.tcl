@@ -1,0 +1,43 @@
+# Every port that switches must meet a buffer of its own, not the logic. Ports whose net reaches any other cell
+# get one at the pin. The clock ports get their trees.
+proc buffer_ports_kept {skipped} {
+  set block [ord::get_db_block]
+  set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set index [llength [get_cells -quiet port_buffer_*]]
+  set buffered 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getName] in $skipped} continue
+    set direct 0
+    foreach term [$net getITerms] {
+      if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
+        set direct 1
+      }
+    }
+    if {!$direct} continue
+
+    # the port keeps a net of its own name, so that a netlist written from the layout has no second driver on it
+    set buffer [odb::dbInst_create $block $port_buffer port_buffer_$index]
+    set port_net_name [$net getName]
+    $net rename port_buffer_net_$index
+    set outer [odb::dbNet_create $block $port_net_name]
+    $port connect $outer
+    if {[$port getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $outer
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $outer
+    }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [expr {max([$box xMin] - [$port_buffer getWidth], 0)}] [expr {max([$box yMin] - [$port_buffer getHeight], 0)}]
+    $buffer setPlacementStatus PLACED
+    incr index
+    incr buffered
+  }
+
+  # repairs would take these buffers out again where a path is short, as on the reset inputs
+  set_dont_touch [get_cells -quiet port_buffer_*]
+  global_connect
+  return $buffered
+}
