@@ -1,5 +1,5 @@
 ROUTE_BUILD ?= build/route
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 4
 ROUTE_LOGS := $(ROUTE_BUILD)/logs
 ROUTE_VIEWS := $(ROUTE_BUILD)/views
 ROUTE_ENV := FLOW_DIR=flow FLOW_OUT=$(ROUTE_BUILD) FLOW_HOOKS=tools/hooks THREADS=$(ROUTE_THREADS) SDC_FILE=constraints/func.sdc
@@ -27,7 +27,7 @@ $(ROUTE_BUILD)/placed.odb: $(FLOW_OUT)/stitched.def
 	@mkdir -p $(ROUTE_LOGS)
 	cp $(FLOW_OUT)/stitched.odb $@
 
-$(ROUTE_BUILD)/cts.odb: $(ROUTE_BUILD)/placed.odb constraints/func.sdc flow/cts.tcl flow/corners.tcl flow/summary.tcl tools/hooks/cts.tcl
+$(ROUTE_BUILD)/cts.odb: $(ROUTE_BUILD)/placed.odb constraints/func.sdc flow/cts.tcl flow/port_buffers.tcl flow/corners.tcl flow/summary.tcl tools/hooks/cts.tcl
 	rm -f $(ROUTE_BUILD)/summary.txt
 	$(ROUTE_ENV) $(ROUTE_PNR) flow/cts.tcl > $(ROUTE_LOGS)/cts.log 2>&1 || { tail -20 $(ROUTE_LOGS)/cts.log; exit 1; }
 

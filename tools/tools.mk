@@ -1,5 +1,5 @@
 FLOW_BUILD ?= build/flow
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 DESIGN_TOP ?= retry_decoder
 FLOW_RTL ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
@@ -43,7 +43,7 @@ $(FLOW_OUT)/scan_swap.odb: $(FLOW_OUT)/grid.odb flow/scan_swap.tcl
 	$(FLOW_ENV) $(LAYPNR) flow/scan_swap.tcl > $(FLOW_LOGS)/scan_swap.log 2>&1 || { tail -20 $(FLOW_LOGS)/scan_swap.log; exit 1; }
 	@cat $(@D)/scan_swap.rpt
 
-$(FLOW_OUT)/global_place.odb: $(FLOW_OUT)/scan_swap.odb constraints/func.sdc flow/place.tcl tools/hooks/place.tcl
+$(FLOW_OUT)/global_place.odb: $(FLOW_OUT)/scan_swap.odb constraints/func.sdc flow/place.tcl flow/port_buffers.tcl tools/hooks/place.tcl
 	$(FLOW_ENV) SDC_FILE=constraints/func.sdc $(LAYPNR) flow/place.tcl > $(FLOW_LOGS)/place.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/place.log; exit 1; }
 
