@@ -11,8 +11,8 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/place.tcl
 
 # port buffers
 source $::env(FLOW_DIR)/port_buffers.tcl
-# scan_en gets its buffer tree when the chains are stitched
-buffer_ports_kept {clk axi_clk scan_en}
+# The scan ports join the chains when they are stitched, and scan_en gets its buffer tree there.
+buffer_ports_kept {clk axi_clk scan_en scan_in* scan_out*}
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 estimate_parasitics -placement

@@ -7,7 +7,9 @@ proc buffer_ports_kept {skipped} {
   set buffered 0
   foreach port [$block getBTerms] {
     set net [$port getNet]
-    if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getName] in $skipped} continue
+    if {$net eq "NULL" || [$port getSigType] ne "SIGNAL"} continue
+    set name [$port getName]
+    if {[lsearch -exact [lmap pattern $skipped {string match $pattern $name}] 1] >= 0} continue
     set direct 0
     foreach term [$net getITerms] {
       if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
