@@ -2,6 +2,7 @@ ROUTE_BUILD ?= build/route
 ROUTE_THREADS ?= 4
 ROUTE_LOGS := $(ROUTE_BUILD)/logs
 ROUTE_VIEWS := $(ROUTE_BUILD)/views
+ROUTE_STAMPS := $(ROUTE_BUILD)/stamps
 ROUTE_ENV := FLOW_DIR=flow FLOW_OUT=$(ROUTE_BUILD) FLOW_HOOKS=tools/hooks THREADS=$(ROUTE_THREADS) SDC_FILE=constraints/func.sdc
 ROUTE_PNR := laypnr -threads $(ROUTE_THREADS) -exit
 ROUTE_CORNERS := slow typical fast
@@ -23,26 +24,32 @@ layout_picture: doc/layout.png
 route: eco gds views layout_picture
 
 # The placement stays as it is: every later stage works on a copy.
-$(ROUTE_BUILD)/placed.odb: $(FLOW_OUT)/stitched.def
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/placed.sha,$(FLOW_OUT)/stitched.def $(FLOW_OUT)/stitched.odb))
+$(ROUTE_BUILD)/placed.odb: $(ROUTE_STAMPS)/placed.sha
 	@mkdir -p $(ROUTE_LOGS)
 	cp $(FLOW_OUT)/stitched.odb $@
 
-$(ROUTE_BUILD)/cts.odb: $(ROUTE_BUILD)/placed.odb constraints/func.sdc flow/cts.tcl flow/port_buffers.tcl flow/corners.tcl flow/summary.tcl tools/hooks/cts.tcl
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/cts.sha,$(ROUTE_BUILD)/placed.odb constraints/func.sdc flow/cts.tcl flow/port_buffers.tcl flow/corners.tcl flow/summary.tcl tools/hooks/cts.tcl))
+$(ROUTE_BUILD)/cts.odb: $(ROUTE_STAMPS)/cts.sha
 	rm -f $(ROUTE_BUILD)/summary.txt
 	$(ROUTE_ENV) $(ROUTE_PNR) flow/cts.tcl > $(ROUTE_LOGS)/cts.log 2>&1 || { tail -20 $(ROUTE_LOGS)/cts.log; exit 1; }
 
-$(ROUTE_BUILD)/groute.odb: $(ROUTE_BUILD)/cts.odb flow/groute.tcl tools/hooks/groute.tcl
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/groute.sha,$(ROUTE_BUILD)/cts.odb flow/groute.tcl tools/hooks/groute.tcl))
+$(ROUTE_BUILD)/groute.odb: $(ROUTE_STAMPS)/groute.sha
 	$(ROUTE_ENV) $(ROUTE_PNR) flow/groute.tcl > $(ROUTE_LOGS)/groute.log 2>&1 || { tail -20 $(ROUTE_LOGS)/groute.log; exit 1; }
 
-$(ROUTE_BUILD)/route.odb: $(ROUTE_BUILD)/groute.odb flow/droute.tcl tools/hooks/droute.tcl
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/droute.sha,$(ROUTE_BUILD)/groute.odb flow/droute.tcl tools/hooks/droute.tcl))
+$(ROUTE_BUILD)/route.odb: $(ROUTE_STAMPS)/droute.sha
 	$(ROUTE_ENV) $(ROUTE_PNR) flow/droute.tcl > $(ROUTE_LOGS)/droute.log 2>&1 || { tail -20 $(ROUTE_LOGS)/droute.log; exit 1; }
 
-$(ROUTE_BUILD)/final.def: $(ROUTE_BUILD)/route.odb flow/eco.tcl tools/hooks/eco.tcl
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/eco.sha,$(ROUTE_BUILD)/route.odb flow/eco.tcl tools/hooks/eco.tcl))
+$(ROUTE_BUILD)/final.def: $(ROUTE_STAMPS)/eco.sha
 	$(ROUTE_ENV) $(ROUTE_PNR) flow/eco.tcl > $(ROUTE_LOGS)/eco.log 2>&1 || { tail -20 $(ROUTE_LOGS)/eco.log; exit 1; }
 	@grep -E '^(droute|eco) ' $(ROUTE_BUILD)/summary.txt
 
-$(ROUTE_BUILD)/final.gds: $(ROUTE_BUILD)/final.def scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/gds.sha,$(ROUTE_BUILD)/final.def scripts/merge_gds.py))
+$(ROUTE_BUILD)/final.gds: $(ROUTE_STAMPS)/gds.sha
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ROUTE_BUILD)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(foreach lef,$(ROUTE_LEFS),--lef $(lef)) $(foreach gds,$(ROUTE_CELL_GDS),--gds $(gds)) \
 	  --black-box '^fakeram' --top $(DESIGN_TOP) --out $@ > $(ROUTE_LOGS)/gds.log 2>&1 || { tail -20 $(ROUTE_LOGS)/gds.log; exit 1; }
 	@tail -1 $(ROUTE_LOGS)/gds.log
@@ -53,7 +60,8 @@ $(ROUTE_VIEWS)/views.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(ROUTE_VIEWS)/$(DESIGN_TOP)_%.lib: $(ROUTE_BUILD)/final.def $(ROUTE_VIEWS)/views.sdc flow/views.tcl
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/views.sha,$(ROUTE_BUILD)/final.def constraints/func.sdc flow/views.tcl))
+$(ROUTE_VIEWS)/$(DESIGN_TOP)_%.lib: $(ROUTE_STAMPS)/views.sha $(ROUTE_VIEWS)/views.sdc
 	$(ROUTE_ENV) VIEW_CORNER=$* VIEW_SDC=$(ROUTE_VIEWS)/views.sdc $(ROUTE_PNR) flow/views.tcl \
 	  > $(ROUTE_LOGS)/views_$*.log 2>&1 || { tail -20 $(ROUTE_LOGS)/views_$*.log; exit 1; }
 
@@ -61,8 +69,9 @@ $(ROUTE_VIEWS)/$(DESIGN_TOP)_%.lib: $(ROUTE_BUILD)/final.def $(ROUTE_VIEWS)/view
 $(foreach kind,v sdc lef,$(ROUTE_VIEWS)/$(DESIGN_TOP).$(kind)): $(ROUTE_VIEWS)/$(DESIGN_TOP)_typical.lib ;
 $(ROUTE_VIEWS)/$(DESIGN_TOP)_%.spef: $(ROUTE_VIEWS)/$(DESIGN_TOP)_%.lib ;
 
-$(ROUTE_BUILD)/layout.png: $(ROUTE_BUILD)/final.def scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/picture.sha,$(ROUTE_BUILD)/final.def scripts/layout_picture.py))
+$(ROUTE_BUILD)/layout.png: $(ROUTE_STAMPS)/picture.sha
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(ROUTE_BUILD)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(foreach lef,$(ROUTE_LEFS),--lef $(lef)) --macro '^fakeram' --top $(DESIGN_TOP) --width 1000 --out $@ \
 	  > $(ROUTE_LOGS)/picture.log 2>&1 || { tail -20 $(ROUTE_LOGS)/picture.log; exit 1; }
 

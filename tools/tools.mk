@@ -11,6 +11,17 @@ FLOW_EQ := $(FLOW_BUILD)/eqcheck
 SLVT_PRICE ?= 0.04
 
 export PLATFORM_DIR DESIGN_TOP
+
+# A stage reruns when the content of its inputs changes, not their dates. Each stage depends on a stamp that
+# holds its inputs' checksums, and the stamp is rewritten only when they differ.
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+.PHONY: FORCE
 FLOW_ENV := FLOW_DIR=flow FLOW_OUT=$(FLOW_OUT) FLOW_HOOKS=tools/hooks THREADS=$(FLOW_THREADS)
 LAYPNR := laypnr -threads $(FLOW_THREADS) -exit
 
@@ -22,7 +33,8 @@ grid: $(FLOW_OUT)/grid.odb
 scan_swap: $(FLOW_OUT)/scan_swap.odb
 place: $(FLOW_OUT)/stitched.def
 
-$(FLOW_BUILD)/synth/synth.v: $(FLOW_RTL) constraints/func.sdc tools/synth.tcl
+$(eval $(call content_stamp,$(FLOW_STAMPS)/synth.sha,$(FLOW_RTL) constraints/func.sdc tools/synth.tcl))
+$(FLOW_BUILD)/synth/synth.v: $(FLOW_STAMPS)/synth.sha
 	@mkdir -p $(FLOW_LOGS) $(@D)
 	RTL_FILES="$(FLOW_RTL)" SDC_FILE=constraints/func.sdc SYNTH_OUT=$(@D) MACROS="$(FLOW_MACROS)" \
 	  THREADS=$(FLOW_THREADS) SLVT_PRICE=$(SLVT_PRICE) gatesyn tools/synth.tcl > $(FLOW_LOGS)/synth.log 2>&1 \
@@ -30,24 +42,29 @@ $(FLOW_BUILD)/synth/synth.v: $(FLOW_RTL) constraints/func.sdc tools/synth.tcl
 	@! grep -E 'SDC-002' $(FLOW_LOGS)/synth.log
 	@tail -1 $(@D)/units.rpt
 
-$(FLOW_OUT)/floorplan.odb: $(FLOW_BUILD)/synth/synth.v constraints/func.sdc flow/floorplan.tcl flow/settings.tcl flow/load.tcl
+$(eval $(call content_stamp,$(FLOW_STAMPS)/floorplan.sha,$(FLOW_BUILD)/synth/synth.v constraints/func.sdc flow/floorplan.tcl flow/settings.tcl flow/load.tcl))
+$(FLOW_OUT)/floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
 	@mkdir -p $(FLOW_LOGS) $(@D)
-	$(FLOW_ENV) NETLIST=$< SDC_FILE=constraints/func.sdc $(LAYPNR) flow/floorplan.tcl > $(FLOW_LOGS)/floorplan.log 2>&1 \
+	$(FLOW_ENV) NETLIST=$(FLOW_BUILD)/synth/synth.v SDC_FILE=constraints/func.sdc $(LAYPNR) flow/floorplan.tcl > $(FLOW_LOGS)/floorplan.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/floorplan.log; exit 1; }
 	@cat $(@D)/outline.rpt
 
-$(FLOW_OUT)/grid.odb: $(FLOW_OUT)/floorplan.odb flow/grid.tcl
+$(eval $(call content_stamp,$(FLOW_STAMPS)/grid.sha,$(FLOW_OUT)/floorplan.odb flow/grid.tcl))
+$(FLOW_OUT)/grid.odb: $(FLOW_STAMPS)/grid.sha
 	$(FLOW_ENV) $(LAYPNR) flow/grid.tcl > $(FLOW_LOGS)/grid.log 2>&1 || { tail -20 $(FLOW_LOGS)/grid.log; exit 1; }
 
-$(FLOW_OUT)/scan_swap.odb: $(FLOW_OUT)/grid.odb flow/scan_swap.tcl
+$(eval $(call content_stamp,$(FLOW_STAMPS)/scan_swap.sha,$(FLOW_OUT)/grid.odb flow/scan_swap.tcl))
+$(FLOW_OUT)/scan_swap.odb: $(FLOW_STAMPS)/scan_swap.sha
 	$(FLOW_ENV) $(LAYPNR) flow/scan_swap.tcl > $(FLOW_LOGS)/scan_swap.log 2>&1 || { tail -20 $(FLOW_LOGS)/scan_swap.log; exit 1; }
 	@cat $(@D)/scan_swap.rpt
 
-$(FLOW_OUT)/global_place.odb: $(FLOW_OUT)/scan_swap.odb constraints/func.sdc flow/place.tcl flow/port_buffers.tcl tools/hooks/place.tcl
+$(eval $(call content_stamp,$(FLOW_STAMPS)/place.sha,$(FLOW_OUT)/scan_swap.odb constraints/func.sdc flow/place.tcl flow/port_buffers.tcl tools/hooks/place.tcl))
+$(FLOW_OUT)/global_place.odb: $(FLOW_STAMPS)/place.sha
 	$(FLOW_ENV) SDC_FILE=constraints/func.sdc $(LAYPNR) flow/place.tcl > $(FLOW_LOGS)/place.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/place.log; exit 1; }
 
-$(FLOW_OUT)/stitched.def: $(FLOW_OUT)/global_place.odb flow/scan_stitch.tcl
+$(eval $(call content_stamp,$(FLOW_STAMPS)/stitch.sha,$(FLOW_OUT)/global_place.odb flow/scan_stitch.tcl))
+$(FLOW_OUT)/stitched.def: $(FLOW_STAMPS)/stitch.sha
 	$(FLOW_ENV) SDC_FILE=constraints/func.sdc $(LAYPNR) flow/scan_stitch.tcl > $(FLOW_LOGS)/scan_stitch.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/scan_stitch.log; exit 1; }
 	@cat $(@D)/scan_chains.rpt
