@@ -42,5 +42,6 @@ early: $(FLOW_OUT)/stitched.def
 
 ci: code-check model-check bench-ci flow_ci checks_cases checks_placed early
 
-signoff:
+# the whole flow from synthesis to the GDS and views, then every check
+signoff: route
 	signoff run $(SIGNOFF_CONFIG)
