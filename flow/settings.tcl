@@ -65,7 +65,7 @@ set lower_cut_pitch 0.078
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
-set supply_layers {M1 M2 M8 M9}
+set supply_layers {M1 M2 M7 M9}
 
 # scan
 set scan_chains 8
