@@ -74,3 +74,14 @@ uncertainty of the specification. Before the clock tree, clocks are ideal.
      - 135,786
      - not measured
      - :doc:`run05_first_signoff`
+   * - 6
+     - 144cd3d
+     - detailed route, ECO, GDS
+     - +17.7
+     - 0
+     - +9.9 (FF)
+     - 2,296 gcell edges over the adjusted capacity, none over the full
+     - 102 router markers, all at the notch pins
+     - 135,263
+     - not measured
+     - :doc:`run06_grid_pins`
