@@ -80,3 +80,15 @@ doc/layout.png: $(ROUTE_BUILD)/layout.png
 
 signoff_timing: $(ROUTE_BUILD)/final.gds
 	signoff run $(SIGNOFF_ROUTE_CONFIG) --only slack,electrical,clocks,parasitics,corners -j 4 --out $(ROUTE_BUILD)/signoff_timing
+
+# the routed netlist against the RTL, as the placed one in flow_ci
+ROUTE_EQ := $(ROUTE_BUILD)/eqcheck
+.PHONY: eqcheck_routed
+eqcheck_routed: $(ROUTE_VIEWS)/$(DESIGN_TOP)_typical.lib
+	rm -rf $(ROUTE_EQ) && mkdir -p $(ROUTE_EQ)/in
+	gatesyn ref --top $(DESIGN_TOP) $(foreach lib,$(shell PLATFORM_DIR=$(PLATFORM_DIR) python3 tools/flow_libs.py),--lib $(lib)) --remove-port scan_out \
+	  --findings $(ROUTE_EQ)/in/ref.found -o $(ROUTE_EQ)/in/ref.v $(FLOW_RTL) > $(ROUTE_LOGS)/reference.log 2>&1 \
+	  || { tail -20 $(ROUTE_LOGS)/reference.log; exit 1; }
+	python3 tools/eqcheck_job.py --netlist $(ROUTE_VIEWS)/$(DESIGN_TOP).v --synth $(FLOW_BUILD)/synth --out $(ROUTE_EQ) --threads $(ROUTE_THREADS)
+	cd $$(realpath $(ROUTE_EQ)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	@tail -3 $(ROUTE_EQ)/run.log
