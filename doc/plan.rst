@@ -370,16 +370,20 @@ whose rail would lie on the notch's edge. With the first synthesis
 Every macro's pins face its logic across a channel that is kept free of
 cells, and rows narrower than 14 um beside a macro are removed, so that
 every row keeps its taps. The two lane-buffer columns stand back to back
-1.08 um apart. Signals route on M2 to M7. The power grid is 1.6 um M9
-straps over the whole core, VDD and VSS alternating every 5.4 um, each with
-a 0.544 um M7 strap under it. Via stacks join the M7 straps to the M1 and M2
-rails and to the SRAMs' M4 supply pins. M7 carries the straps because a
-stack from M2 straight to M9 would leave M7 pads as wide as the M9 strap,
-over M7's width limit of 0.64 um. M8 carries no straps, since a stack from
-M7 to M9 would land on an M8 strap of its own net and double the cuts. Bottom
-pins keep two tracks clear of each strap column, where the stacks leave pads
-at the die edge. The supply is fed at M9 points on a 50 um bump pitch for
-each rail.
+1.08 um apart. Signals route on M2 to M7. The power grid is a mesh of
+1.6 um straps over the whole core, vertical on M9 and horizontal on M8, VDD
+and VSS alternating every 5.4 um on each layer. Vertical 0.544 um M7 straps
+at the same pitch, half-way between the M9 columns, join the M1 and M2
+rails and the SRAMs' M4 supply pins to the M8 straps through via stacks.
+M7 carries these straps because a stack from M2 straight to M8 would leave
+M7 pads as wide as the M8 strap, over M7's width limit of 0.64 um. The
+ranker's SRAM has only eight supply pins for each net, so it gets a pair of
+M7 straps of its own, 0.8 um either side of its centre, which carry its
+current to the M8 straps without long runs along the M4 pins. Bottom
+pins keep two tracks clear of each M7 strap column, where the stacks leave
+pads at the die edge. The supply is fed through bumps on a 50 um pitch for
+each rail. The IR analysis models each bump as a 16 um square pad that feeds
+the M9 straps of its rail beneath it, at points 4 um apart along them.
 
 RTL freeze
 ----------

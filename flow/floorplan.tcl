@@ -175,12 +175,12 @@ set_io_pin_constraint -region bottom:[expr {$notch_x - $core_half}]-[expr {$notc
   -pin_names [lmap port [get_ports {dec_* clk rst_n}] {get_name $port}]
 set_io_pin_constraint -region left:* -pin_names [lmap port [get_ports {scan_en scan_in[*] scan_out[*]}] {get_name $port}]
 
-# Where a strap crosses the bottom rail, the via stack leaves pads on every layer up to M7 at the die edge, so
+# Where an M7 strap crosses the bottom rail, the via stack leaves pads on every layer up to M7 at the die edge, so
 # bottom pins keep two tracks clear of each strap column.
 set pin_pitch [[[ord::get_db_tech] findLayer $pin_vertical_layer] getPitch]
 set clearance [expr {$under_width / 2 + 2.0 * $pin_pitch / $dbu}]
 set excluded {}
-for {set x $vertical_offset} {$x < $width} {set x [expr {$x + $vertical_pitch / 2}]} {
+for {set x $under_offset} {$x < $width} {set x [expr {$x + $vertical_pitch / 2}]} {
   lappend excluded -exclude bottom:[format %.3f [expr {max($x - $clearance, 0)}]]-[format %.3f [expr {$x + $clearance}]]
 }
 place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer {*}$excluded

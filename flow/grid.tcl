@@ -12,19 +12,31 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-# M7 runs under each M9 strap. A stack from M2 straight to M9 would leave M7 pads as wide as the strap, over
-# M7's 0.64 um width limit.
-add_pdn_stripe -grid core -layer M7 -width $under_width -pitch $vertical_pitch -offset $vertical_offset -extend_to_boundary
+# M7 straps sit between the M9 columns and take the rails' current up to the M8 mesh. A stack from M2 straight
+# to M8 would leave M7 pads as wide as the M8 strap, over M7's width limit of 0.64 um.
+add_pdn_stripe -grid core -layer M7 -width $under_width -pitch $vertical_pitch -offset $under_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $horizontal_width -pitch $horizontal_pitch -offset $horizontal_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $vertical_width -pitch $vertical_pitch -offset $vertical_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $lower_cut_pitch
-add_pdn_connect -grid core -layers {M7 M9} -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 # sram pins
-# The M7 straps cross every SRAM's M4 supply pins. M8 carries no straps, since a via stack from M7 to M9 would
-# land on an M8 strap of its own net and double the cuts there.
-define_pdn_grid -macro -name sram -cells [join $macro_masters |] -voltage_domains CORE
+define_pdn_grid -macro -name sram -cells [join [lsearch -all -inline -not $macro_masters $small_master] |] \
+  -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch $lower_cut_pitch
+
+# small sram
+# The ranker's SRAM has only eight supply pins a net, and the IR analysis draws its current from the middle of
+# them. A VSS and VDD pair of M7 straps of its own, 0.8 um either side of its centre, keeps that current off long
+# runs of M4 and takes it straight to the M8 straps.
+set small_middle [expr {[[[ord::get_db] findMaster $small_master] getWidth] / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+define_pdn_grid -macro -name small -cells $small_master -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid small -layer M7 -width $under_width -spacing [expr {1.6 - $under_width}] -pitch 20.0 \
+  -offset [expr {$small_middle - 0.8}]
+add_pdn_connect -grid small -layers {M4 M7} -cut_pitch $lower_cut_pitch
+add_pdn_connect -grid small -layers {M7 M8} -cut_pitch $upper_cut_pitch
 
 pdngen
 foreach net {VDD VSS} {

@@ -58,14 +58,19 @@ set vertical_pitch 10.8
 set vertical_width 1.6
 set vertical_offset 2.7
 set under_width 0.544
+set under_offset 5.4
+set horizontal_pitch 10.8
+set horizontal_width 1.6
+set horizontal_offset 2.7
 set upper_cut_pitch 0.114
 set lower_cut_pitch 0.078
+set small_master fakeram7_64x28
 
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
-set supply_layers {M1 M2 M7 M9}
+set supply_layers {M1 M2 M7 M8 M9}
 
 # scan
 set scan_chains 8

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Print the supply feed points for the IR analysis: one bump per rail on a 50 um pitch, on that rail's M9 strap."""
+"""Print the supply feed points for the IR analysis: bumps of each rail on a 50 um pitch, each a square pad that
+feeds the rail's M9 straps beneath it at points 4 um apart."""
 import argparse
 import re
 import sys
@@ -7,6 +8,8 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--pitch", type=float, default=50.0)
+parser.add_argument("--pad", type=float, default=16.0)
+parser.add_argument("--step", type=float, default=4.0)
 args = parser.parse_args()
 
 text = open(args.def_file).read()
@@ -47,12 +50,19 @@ for net, offset in (("VDD", 0.25), ("VSS", 0.75)):
         while x < width:
             if inside(x, y):
                 reach = [strap for strap in straps[net] if strap[1] <= y <= strap[2]]
-                if reach:
-                    strap = min(reach, key=lambda s: abs(s[0] - x))
-                    points.append(f'["M9", {strap[0]:.3f}, {y:.3f}]')
+                under = [strap for strap in reach if abs(strap[0] - x) <= args.pad / 2]
+                if reach and not under:
+                    under = [min(reach, key=lambda s: abs(s[0] - x))]
+                rows = int(args.pad / 2 // args.step)
+                for strap in under:
+                    for row in range(-rows, rows + 1):
+                        point_y = y + row * args.step
+                        if strap[1] <= point_y <= strap[2] and inside(strap[0], point_y):
+                            points.append(f'["M9", {strap[0]:.3f}, {point_y:.3f}]')
             x += args.pitch
         y += args.pitch
     if not points:
         sys.exit(f"feed_points: no feed point lands on a {net} strap")
-    lines.append(f"sources.{net} = [{', '.join(points)}]")
+    rows = [", ".join(points[i:i + 6]) for i in range(0, len(points), 6)]
+    lines.append(f"sources.{net} = [\n  " + ",\n  ".join(rows) + ",\n]")
 print("\n".join(lines))
