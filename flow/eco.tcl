@@ -18,9 +18,9 @@ set rules $platform/rcx_patterns.rules
 
 # misses on extracted wires
 extract_parasitics -for_timing -ext_model_file $rules
-# Hold at the fast corner reads about 2 ps better here than in sign-off's own extraction, so ends that meet it by
-# less than the margin are repaired too.
-set setup_margin 5
+# Hold at the fast corner reads about 2 ps better here than in sign-off's own extraction, and setup at the slow
+# corner about 8 ps better, so ends that meet them by less than the margins are repaired too.
+set setup_margin 10
 set hold_margin 5
 set misses 0
 unset_case_analysis [get_ports scan_en]
@@ -33,7 +33,7 @@ foreach corner $corners {
   foreach clock {clk axi_clk} {
     lassign [slack_of $corner $clock max] setup_worst
     lassign [slack_of $corner $clock min] hold_worst
-    if {$setup_worst < 0 || $hold_worst < $hold_margin} {
+    if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
       incr misses
     }
   }
