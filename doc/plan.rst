@@ -377,9 +377,11 @@ at the same pitch, half-way between the M9 columns, join the M1 and M2
 rails and the SRAMs' M4 supply pins to the M8 straps through via stacks.
 M7 carries these straps because a stack from M2 straight to M8 would leave
 M7 pads as wide as the M8 strap, over M7's width limit of 0.64 um. The
-ranker's SRAM has only eight supply pins for each net, so it gets a pair of
-M7 straps of its own, 0.8 um either side of its centre, which carry its
-current to the M8 straps without long runs along the M4 pins. Bottom
+ranker's SRAM has only eight supply pins for each net, so it gets M7 straps
+of its own, VSS and VDD alternating every 1.6 um from 0.8 um either side of
+its centre, which carry its current to M8 without long runs along the M4
+pins. The M8 straps are placed so that a VSS strap overlaps that SRAM's
+bottom edge and a VDD strap lies along its top edge. Bottom
 pins keep two tracks clear of each M7 strap column, where the stacks leave
 pads at the die edge. The supply is fed through bumps on a 50 um pitch for
 each rail. The IR analysis models each bump as a 16 um square pad that feeds

@@ -61,7 +61,6 @@ set under_width 0.544
 set under_offset 5.4
 set horizontal_pitch 10.8
 set horizontal_width 1.6
-set horizontal_offset 2.7
 set upper_cut_pitch 0.114
 set lower_cut_pitch 0.078
 set small_master fakeram7_64x28
