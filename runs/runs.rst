@@ -85,3 +85,15 @@ uncertainty of the specification. Before the clock tree, clocks are ideal.
      - 135,263
      - not measured
      - :doc:`run06_grid_pins`
+   * - 7
+     - 60a735e
+     - detailed route, ECO, GDS, full sign-off run
+     - +32.3 (sign-off)
+     - 0
+     - +5.6 (FF, sign-off)
+     - not measured
+     - no router violation in the sign-off routing check, DRC clean on
+       286 of 1,426 windows
+     - 137,521
+     - 21,175
+     - :doc:`run07_mesh_signoff`
