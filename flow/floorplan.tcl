@@ -18,14 +18,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {sqrt($core_area / ($aspect * (1.0 - $notch_width * $notch_height)))}]
+# The outline is the one frozen with the RTL; the synthesized netlist only measures its utilization.
+set width $die_width
+set height $die_height
+set notch_x $notch_left
+set notch_y $notch_bottom
 set row_pair [expr {2 * $row_height}]
-set height [expr {ceil($height / $row_pair) * $row_pair}]
-set column [expr {5 * $site_width}]
-set width [expr {ceil($aspect * $height / $column) * $column}]
-set notch_x [expr {(1.0 - $notch_width) * $width}]
-set notch_y [expr {(1.0 - $notch_height) * $height}]
+foreach {name value step} [list height $height $row_pair notch_y $notch_y $row_height width $width $site_width notch_x $notch_x $site_width] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error "frozen $name $value um is not a multiple of $step um"
+  }
+}
 set outline [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
 # The long arm loses its top row, whose rail would lie on the notch's edge and be cut from the grid.
 set core [lreplace $outline 5 7 [expr {$notch_y - $row_height}] $notch_x [expr {$notch_y - $row_height}]]

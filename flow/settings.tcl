@@ -18,7 +18,12 @@ foreach master $macro_masters {
 }
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* SDFL* DHL* ICGx*DC_* *HB*_ASAP7*}
 
-# outline
+# outline, frozen with the RTL: the bounding box and the notch's inner corner, in um
+set die_width 452.790
+set die_height 301.860
+set notch_left 271.674
+set notch_bottom 150.930
+# the utilization, proportions and growth that the frozen outline was made for, which the floorplan check holds
 set utilization 0.46
 set utilization_growth 0.12
 set aspect 1.5

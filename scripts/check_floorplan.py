@@ -173,6 +173,11 @@ class Checker:
         if len(design.outline) != 6:
             self.fail(f"outline has {len(design.outline)} corners, an L has 6")
             return
+        frozen = tuple(float(self.settings[name]) for name in ("die_width", "die_height", "notch_left", "notch_bottom"))
+        have = (self.width, self.height, self.notch_x, self.notch_y)
+        if any(abs(a - b) > 1e-6 for a, b in zip(have, frozen)):
+            self.fail("die {:.3f} x {:.3f} um with the notch at ({:.3f}, {:.3f}) differs from the frozen outline "
+                      "{:.3f} x {:.3f} um with the notch at ({:.3f}, {:.3f})".format(*have, *frozen))
         aspect = float(self.settings["aspect"])
         if abs(self.width / self.height - aspect) > aspect * 0.01:
             self.fail(f"bounding box {self.width:.2f} x {self.height:.2f} um is not {aspect}:1")
@@ -197,7 +202,8 @@ class Checker:
         target = float(self.settings["utilization"])
         core = polygon_area(self.design.outline)
         placed = self.area_of(self.design, False) / core
-        print(f"core {core:.1f} um2, placed utilization {100 * placed:.2f}%")
+        print(f"die {self.width:.3f} x {self.height:.3f} um, notch {self.width - self.notch_x:.3f} x "
+              f"{self.height - self.notch_y:.3f} um, core {core:.1f} um2, placed utilization {100 * placed:.2f}%")
         if placed < target - TOLERANCE or placed > target + float(self.settings["utilization_growth"]):
             self.fail(f"placed utilization {100 * placed:.1f}% lies outside {100 * target:.0f}% to "
                       f"{100 * (target + float(self.settings['utilization_growth'])):.0f}%")
@@ -688,6 +694,7 @@ CASES = {
     "good": None,
     "bad_outline_ratio": (scale_die(1.1, 1.0), "is not 1.5:1"),
     "bad_notch_corner": (mirror_notch, "top-right"),
+    "bad_outline_moved": (scale_die(1.002, 1.002), "differs from the frozen outline"),
     "bad_utilization": (scale_die(1.25, 1.25), "placed utilization"),
     "bad_macro_turned": (replace("components", r"u_bank\\\[5\\\].*\) N ;$", lambda m: m.group(0)[:-3] + "S ;"), "is turned"),
     "bad_bank_facing": (replace("components", r"(u_bank\\\[0\\\].*\)) FN ;$", r"\1 N ;"), "does not face it"),

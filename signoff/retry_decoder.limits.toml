@@ -69,3 +69,9 @@ max = 50000
 [[goal]]
 figure = "bench_trial_slack_cycles"
 min = 0
+
+# The outline frozen with the RTL: a 452.79 x 301.86 um bounding box (the notch of 181.12 x 150.93 um
+# lies inside it), from 46% utilization of the synthesized netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 136680
