@@ -177,21 +177,21 @@ module sova_engine (
   end
 
   // register exchange
-  logic [31:3] decision [8];
-  logic [5:0] reliability [8][31:3];
+  logic [28:0] decision [8];
+  logic [5:0] reliability [8][28:0];
   logic [31:0] pinned_history;
   logic [31:0] pin_value_history;
 
-  // entries 0 to 2 of a state are its own bits at full reliability, so they are not stored,
-  // and entry 3 always differs between the two predecessors
+  // Index j holds the decision of 3 + j steps back. Steps 0 to 2 of a state are its own bits at full
+  // reliability, so they are not stored, and step 3 (index 0) always differs between the two predecessors.
   always_ff @(posedge clk) begin
     if (compare_valid) begin
       for (int s = 0; s < 8; s++) begin
         int a;
         a = 2 * (s % 4);
-        decision[s][3] <= compare_select[s];
-        reliability[s][3] <= compare_rel[s];
-        for (int k = 4; k < 32; k++) begin
+        decision[s][0] <= compare_select[s];
+        reliability[s][0] <= compare_rel[s];
+        for (int k = 1; k < 29; k++) begin
           decision[s][k] <= compare_select[s] ? decision[a+1][k-1] : decision[a][k-1];
           reliability[s][k] <= min_reliability(compare_select[s] ? reliability[a+1][k-1] : reliability[a][k-1],
                                                decision[a][k-1] ^ decision[a+1][k-1], compare_rel[s]);
@@ -213,9 +213,9 @@ module sova_engine (
   always_ff @(posedge clk) begin
     if (compare_valid) begin
       out_keep <= compare_keep;
-      out_decision <= compare_select[0] ? decision[1][31] : decision[0][31];
-      out_reliability <= min_reliability(compare_select[0] ? reliability[1][31] : reliability[0][31],
-                                         decision[0][31] ^ decision[1][31], compare_rel[0]);
+      out_decision <= compare_select[0] ? decision[1][28] : decision[0][28];
+      out_reliability <= min_reliability(compare_select[0] ? reliability[1][28] : reliability[0][28],
+                                         decision[0][28] ^ decision[1][28], compare_rel[0]);
       out_pinned <= pinned_history[31];
       out_pin_value <= pin_value_history[31];
     end
