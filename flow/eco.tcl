@@ -18,10 +18,12 @@ set rules $platform/rcx_patterns.rules
 
 # misses on extracted wires
 extract_parasitics -for_timing -ext_model_file $rules
-# Hold at the fast corner reads about 2 ps better here than in sign-off's own extraction, and setup at the slow
-# corner about 8 ps better, so ends that meet them by less than the margins are repaired too.
-set setup_margin 10
-set hold_margin 5
+# Sign-off's own extraction has read setup at the slow corner from 8 ps worse to 7 ps better than here, and hold
+# at the fast corner up to 1.2 ps worse (into the SRAMs). The block keeps 20 ps of setup and 10 ps of hold at
+# sign-off, since flat timing at the top reads hold inside it up to 6 ps worse, so ends under the margins are
+# repaired too.
+set setup_margin 25
+set hold_margin 13
 set misses 0
 unset_case_analysis [get_ports scan_en]
 with_output_to_variable limits {
@@ -32,12 +34,23 @@ set limit_misses [regexp -all {\(VIOLATED\)} $limits]
 foreach corner $corners {
   foreach clock {clk axi_clk} {
     lassign [slack_of $corner $clock max] setup_worst
-    lassign [slack_of $corner $clock min] hold_worst
-    if {$setup_worst < $setup_margin || $hold_worst < $hold_margin} {
+    if {$setup_worst < $setup_margin} {
       incr misses
     }
   }
 }
+
+# Hold is read and repaired with scan_en free, so that the shift paths into the scan inputs count as well.
+unset_case_analysis [get_ports scan_en]
+foreach corner $corners {
+  foreach clock {clk axi_clk} {
+    lassign [slack_of $corner $clock min] hold_worst
+    if {$hold_worst < $hold_margin} {
+      incr misses
+    }
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
 
 # repair round on the routed database
 # Fillers come out so repair cells find room. Nets whose cells moved or changed lose their wires at the end of
@@ -50,7 +63,9 @@ if {$misses || $limit_misses} {
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $setup_margin
+  unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
   detailed_placement
   global_route -end_incremental
   lassign [split $signal_layers -] bottom_layer top_layer
