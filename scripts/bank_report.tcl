@@ -34,17 +34,13 @@ proc endpoints_reached {from to} {
 }
 
 # The wire of a path is the routed length of each of its nets, or before routing the Manhattan distance
-# from each driver to the next pin.
-proc wire_um {from to} {
+# from each driver to the next pin. A net counts with all of its branches.
+proc path_wire {path} {
   global block
-  set paths [find_timing_paths -from $from -to $to -path_delay max -scenes slow -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return "none"
-  }
   set dbu [$block getDefUnits]
   set total 0.0
   set previous ""
-  foreach point [get_property [lindex $paths 0] points] {
+  foreach point [get_property $path points] {
     set term [sta::sta_to_db_pin [get_property $point pin]]
     if {$previous ne "" && [$term getNet] ne "NULL" && [$term getNet] eq [$previous getNet]} {
       set wire [[$term getNet] getWire]
@@ -58,7 +54,30 @@ proc wire_um {from to} {
     }
     set previous $term
   }
-  return [format %.1f $total]
+  return $total
+}
+
+proc worst_path {from to} {
+  return [lindex [find_timing_paths -from $from -to $to -path_delay max -scenes slow -group_path_count 1] 0]
+}
+
+# Each bit of a bus runs from its register along its worst path to the macro or the shifter on one side, and
+# along the worst path from the far side into its register on the other.
+proc bus_wire {registers near far direction} {
+  set lengths {}
+  foreach cell $registers {
+    if {$direction eq "read"} {
+      set first [worst_path $near [pins_named $cell D]]
+      set second [worst_path $cell $far]
+    } else {
+      set first [worst_path $far [pins_named $cell D]]
+      set second [worst_path $cell $near]
+    }
+    if {$first ne "" && $second ne ""} {
+      lappend lengths [expr {[path_wire $first] + [path_wire $second]}]
+    }
+  }
+  return $lengths
 }
 
 # A register holds its value where a clock gate drives its clock, through clock buffers only, or where its
@@ -99,6 +118,31 @@ proc centre {terms} {
   return [list [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]]
 }
 
+proc cell_centre {cells} {
+  set x 0.0
+  set y 0.0
+  foreach cell $cells {
+    set box [[sta::sta_to_db_inst $cell] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]]
+}
+
+proc macro_distance {macro pattern centre} {
+  global block
+  set terms {}
+  foreach pin [pins_named $macro $pattern] {
+    lappend terms [sta::sta_to_db_pin $pin]
+  }
+  if {[llength $terms] == 0} {
+    return [list 0 none]
+  }
+  lassign [centre $terms] pin_x pin_y
+  lassign $centre x y
+  return [list [llength $terms] [format %.1f [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double([$block getDefUnits])}]]]
+}
+
 # stages common to all banks
 set lane_inputs [cells_like {u_ldpc_decoder\.u_lane\[\d+\]\.u_core\.lane_input_q.*}]
 set lane_input_pins [pins_named $lane_inputs D]
@@ -108,13 +152,14 @@ if {[llength $lane_input_pins] == 0} {
 set lane_outputs [cells_like {u_ldpc_decoder\.u_lane\[\d+\]\.u_core\.lane_output_q.*}]
 set inverse [cells_like {u_ldpc_decoder\.inverse_q.*}]
 set inverse_pins [pins_named $inverse D]
-set lane_terms {}
-foreach pin $lane_input_pins {
-  lappend lane_terms [sta::sta_to_db_pin $pin]
+if {[llength $inverse] == 0} {
+  error "no inverse shifter registers found"
 }
-lassign [centre $lane_terms] lane_x lane_y
+set lane_centre [cell_centre $lane_inputs]
+set inverse_centre [cell_centre $inverse]
 
 set report [open $::env(BANK_TSV) w]
+puts $report "# written by scripts/bank_report.tcl from [file tail $::env(TIMING_DEF)] and [file tail $::env(SDC_FILE)]"
 puts $report "# parasitics $parasitics, clocks [expr {$clock_tree_built ? "propagated" : "ideal"}],\
   wires [expr {$routed ? "routed" : "placed Manhattan"}]"
 puts $report [join {bank path hop from_count to_count reached setup_slow setup_fast hold_slow hold_fast wire_um} \t]
@@ -147,11 +192,7 @@ foreach bank {0 1 2 3 4 5 6 7} {
           lappend row [slack_of $from $to $delay $corner]
         }
       }
-      if {$hop eq "memory" && $path eq "read" || $hop eq "shift"} {
-        lappend row [wire_um $from $to]
-      } else {
-        lappend row -
-      }
+      lappend row -
     }
     puts $report [join $row \t]
   }
@@ -165,16 +206,25 @@ foreach bank {0 1 2 3 4 5 6 7} {
     puts $report [join [list $bank $path holding [llength $cells] [llength $cells] $holding - - - - -] \t]
   }
 
-  # distance from the read pins to the lane array
-  set macro_terms {}
-  foreach pin [pins_named $macro {rd_out*}] {
-    lappend macro_terms [sta::sta_to_db_pin $pin]
+  # routed bus to the shifter, per bit
+  foreach {path registers near far} [list read $read_data $macro $lane_input_pins write $write_data $write_pins $inverse] {
+    set lengths [bus_wire $registers $near $far $path]
+    set longest none
+    set mean none
+    if {[llength $lengths] > 0} {
+      set longest [format %.1f [tcl::mathfunc::max {*}$lengths]]
+      set mean [format %.1f [expr {[tcl::mathop::+ {*}$lengths] / [llength $lengths]}]]
+    }
+    foreach {hop value} [list bus_longest $longest bus_mean $mean] {
+      puts $report [join [list $bank $path $hop [llength $registers] [llength $registers] [llength $lengths] - - - - $value] \t]
+    }
   }
-  set distance none
-  if {[llength $macro_terms] > 0} {
-    lassign [centre $macro_terms] bank_x bank_y
-    set distance [format %.1f [expr {(abs($bank_x - $lane_x) + abs($bank_y - $lane_y)) / double([$block getDefUnits])}]]
+
+  # distance from the macro's pins to the shifter registers it talks to
+  foreach {path pattern centre count} [list read {rd_out*} $lane_centre [llength $lane_inputs] \
+                                            write {wd_in*} $inverse_centre [llength $inverse]] {
+    lassign [macro_distance $macro $pattern $centre] pins distance
+    puts $report [join [list $bank $path distance $pins $count - - - - - $distance] \t]
   }
-  puts $report [join [list $bank distance centre [llength $macro_terms] [llength $lane_terms] - - - - - $distance] \t]
 }
 close $report

@@ -3,7 +3,7 @@ import argparse
 import os
 import sys
 
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "typical", "fast")
 CROSSINGS = ("clk>axi_clk", "axi_clk>clk")
 
 
@@ -51,6 +51,7 @@ def main():
 
     failures = []
     lines = [f"limit {limit:.1f} ps ({args.limit_pct:g}% of the clk period)", ""]
+    lines.append("insertion delay at the register clock pins")
     lines.append(f"{'corner':<7} {'clock':<8} {'sinks':>6} {'least ps':>9} {'most ps':>9} {'mean ps':>9}")
     for corner in CORNERS:
         means = {}
@@ -89,6 +90,26 @@ def main():
                                 f"({row['extra']}), over {limit:.1f} ps")
     if paths == 0:
         failures.append("no timed path joins the two trees, so their skew was not measured")
+
+    # An offset of axi_clk behind clk at the ports adds to the setup slack of clk>axi_clk paths and to the hold
+    # slack of axi_clk>clk paths, and takes from the other two.
+    lines.append("")
+    lines.append("phase error that the clock ports can take, from the least slack between the trees")
+    lines.append(f"{'corner':<7} {'axi_clk late ps':>15} {'axi_clk early ps':>17}  limited by")
+    for corner in CORNERS:
+        slack = {}
+        for crossing in CROSSINGS:
+            for check in ("setup", "hold"):
+                row = rows.get((check, crossing, corner))
+                if row is None:
+                    failures.append(f"no {check} row for {crossing} paths at the {corner} corner")
+                elif int(row["count"]) > 0:
+                    slack[(check, crossing)] = (float(row["least"]), f"{check} {crossing}")
+        late = [slack[key] for key in (("hold", "clk>axi_clk"), ("setup", "axi_clk>clk")) if key in slack]
+        early = [slack[key] for key in (("setup", "clk>axi_clk"), ("hold", "axi_clk>clk")) if key in slack]
+        bounds = [min(side) if side else (None, "no path") for side in (late, early)]
+        figures = ["-" if value is None else f"{value:.1f}" for value, _ in bounds]
+        lines.append(f"{corner:<7} {figures[0]:>15} {figures[1]:>17}  {bounds[0][1]}, {bounds[1][1]}")
 
     text = "\n".join(lines)
     print(text)

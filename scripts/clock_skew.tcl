@@ -1,4 +1,55 @@
-source [file join [file dirname [info script]] timing_setup.tcl]
+source $::env(FLOW_DIR)/settings.tcl
+
+# libraries at all three corners
+# The shared timing set-up reads the slow and fast corners only, and a session takes no new corner once a library
+# is read, so the corners are defined here through the flow's own list.
+set corners {slow typical fast}
+source $::env(FLOW_DIR)/corners.tcl
+
+read_def $::env(TIMING_DEF)
+set block [ord::get_db_block]
+
+# parasitics
+# A given SPEF serves every corner, since the platform has one set of extraction rules. A routed layout without
+# one is extracted, and a placed one gets estimates from its placement.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+source $platform/setRC.tcl
+if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
+  read_spef $::env(TIMING_SPEF)
+  set parasitics "spef"
+} elseif {$routed} {
+  set options {}
+  if {[info exists ::env(EXTRACT_OPTIONS)]} {
+    set options $::env(EXTRACT_OPTIONS)
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$options
+  write_spef $::env(TIMING_WORK)/extracted.spef
+  read_spef $::env(TIMING_WORK)/extracted.spef
+  file delete $::env(TIMING_WORK)/extracted.spef
+  set parasitics "extracted"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement"
+}
+
+# constraints
+# The port budgets count from the mean clock arrival only when clock_tree_built is set before they are read.
+set clock_tree_built 1
+foreach port {clk axi_clk} {
+  if {[llength [[[$block findBTerm $port] getNet] getITerms]] > 64} {
+    set clock_tree_built 0
+  }
+}
+read_sdc $::env(SDC_FILE)
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 set report [open $::env(SKEW_TSV) w]
 puts $report "# parasitics $parasitics, clocks [expr {$clock_tree_built ? "propagated" : "ideal"}]"
@@ -17,7 +68,7 @@ foreach clock {clk axi_clk} {
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_macro]} continue
-    foreach corner {slow fast} {
+    foreach corner $corners {
       with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
       set at [string first $head $text]
       if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
@@ -28,8 +79,8 @@ foreach clock {clk axi_clk} {
   }
 }
 
-# each tree
-foreach corner {slow fast} {
+# insertion delay of each tree
+foreach corner $corners {
   foreach clock {clk axi_clk} {
     set values [dict values [dict get $latency $corner $clock]]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -39,7 +90,7 @@ foreach corner {slow fast} {
 }
 
 # registers on paths between the trees, with the capture latency less the launch latency
-foreach corner {slow fast} {
+foreach corner $corners {
   foreach {launch capture} {clk axi_clk axi_clk clk} {
     set worst ""
     set count 0
@@ -59,6 +110,27 @@ foreach corner {slow fast} {
     } else {
       lassign $worst skew from to
       puts $report [join [list crossing $launch>$capture $corner $count - - [format %.3f $skew] "$from>$to"] \t]
+    }
+  }
+}
+
+# least setup and hold slack between the trees
+# These bound the phase error that the two clock ports can take, since the constraints time the crossings with
+# both clocks edge-aligned at the ports.
+foreach corner $corners {
+  foreach {launch capture} {clk axi_clk axi_clk clk} {
+    foreach check {setup hold} delay {max min} {
+      set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $delay \
+                   -scenes $corner -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths] == 0} {
+        puts $report [join [list $check $launch>$capture $corner 0 - - - -] \t]
+        continue
+      }
+      set path [lindex $paths 0]
+      set from [get_full_name [get_property $path startpoint]]
+      set to [get_full_name [get_property $path endpoint]]
+      puts $report [join [list $check $launch>$capture $corner 1 [format %.3f [get_property $path slack]] - - \
+                            "$from>$to"] \t]
     }
   }
 }

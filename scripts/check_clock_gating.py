@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+from flat_netlist import CLOCK_GATE, LATCH, PASS_THROUGH, Netlist, NetlistError, read_groups, sort_into_groups, unit_of
+
+MAX_DEPTH = 256
+
+
+def trace_clock(netlist, instance, pin):
+    """The port behind a clock pin and the clock gates passed on the way, or an error text."""
+    gates = []
+    net = netlist.net(instance, pin)
+    for _ in range(MAX_DEPTH):
+        if net is None:
+            return None, gates, f"its {pin} pin is not connected"
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return None, gates, f"net {net} has no driver"
+        cell, output = driver
+        if cell == "PORT":
+            return output, gates, None
+        master = netlist.master(cell)
+        if CLOCK_GATE.match(master) and output == "GCLK":
+            gates.append(cell)
+            net = netlist.net(cell, "CLK")
+        elif PASS_THROUGH.match(master) and output == "Y":
+            net = netlist.net(cell, "A")
+        else:
+            return None, gates, f"net {net} is driven by {cell} ({master}), which is no buffer, inverter or clock gate"
+    return None, gates, f"no port within {MAX_DEPTH} cells"
+
+
+def share(part, whole):
+    return f"{100.0 * part / whole:.2f}%" if whole else "-"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="share of registers clocked through a clock gate, by unit")
+    parser.add_argument("--netlist", required=True, help="flat gate-level netlist")
+    parser.add_argument("--groups", default=os.path.join(os.path.dirname(__file__), "ungated_registers.tsv"),
+                        help="table of the registers that may run ungated, with the reason of each")
+    parser.add_argument("--clocks", default="clk,axi_clk", help="ports that may clock a register")
+    args = parser.parse_args()
+
+    try:
+        netlist = Netlist(args.netlist)
+        rows = read_groups(args.groups)
+    except NetlistError as error:
+        raise SystemExit(f"error: {error}")
+    clocks = args.clocks.split(",")
+    registers = netlist.registers()
+    if not registers:
+        raise SystemExit(f"error: no registers in {args.netlist}")
+
+    # trace every register clock
+    failures = []
+    ungated = []
+    units = {}
+    domains = {}
+    for name in registers:
+        port, gates, error = trace_clock(netlist, name, "CLK")
+        if error:
+            failures.append(f"the clock of {name} cannot be traced to a port: {error}")
+            continue
+        if port not in clocks:
+            failures.append(f"{name} is clocked from port {port}, which is not one of {', '.join(clocks)}")
+            continue
+        domains[port] = domains.get(port, 0) + 1
+        unit, part = unit_of(name)
+        for key in ((unit, ""), (unit, part)) if part else ((unit, ""),):
+            counts = units.setdefault(key, [0, 0])
+            counts[0] += 1
+            counts[1] += bool(gates)
+        if not gates:
+            ungated.append(name)
+
+    # share by unit
+    print(f"{'unit':<36} {'registers':>9} {'gated':>7} {'share':>8}")
+    for unit in sorted({unit for unit, _ in units}):
+        total, gated = units[(unit, "")]
+        print(f"{unit:<36} {total:>9} {gated:>7} {share(gated, total):>8}")
+        parts = sorted(part for name, part in units if name == unit and part)
+        for part in parts:
+            total, gated = units[(unit, part)]
+            print(f"  {part:<34} {total:>9} {gated:>7} {share(gated, total):>8}")
+    traced = sum(counts[0] for key, counts in units.items() if not key[1])
+    gated = sum(counts[1] for key, counts in units.items() if not key[1])
+    latches = sum(1 for name in registers if LATCH.match(netlist.master(name)))
+    print(f"{'all':<36} {traced:>9} {gated:>7} {share(gated, traced):>8}")
+    print(f"{len(registers)} registers, of which {latches} are latches, " +
+          ", ".join(f"{count} on {port}" for port, count in sorted(domains.items())))
+
+    # macro clocks
+    macros = sorted(name for name, (master, pins) in netlist.instances.items()
+                    if "_ASAP7_" not in master and "clk" in pins)
+    gated_macros = 0
+    for name in macros:
+        port, gates, error = trace_clock(netlist, name, "clk")
+        if error:
+            failures.append(f"the clock of macro {name} cannot be traced to a port: {error}")
+        elif not gates:
+            failures.append(f"macro {name} is clocked from {port} without a clock gate")
+        gated_macros += bool(gates)
+    if macros:
+        print(f"{gated_macros} of {len(macros)} macros clocked through a clock gate")
+
+    # ungated groups against the table
+    members, unlisted = sort_into_groups(ungated, rows)
+    print(f"ungated registers by listed group ({args.groups}):")
+    for text, _, reason in rows:
+        print(f"  {len(members[text]):>5}  {text}  ({reason})")
+        if not members[text]:
+            failures.append(f"the listed group {text} matches no ungated register")
+    for name in unlisted:
+        failures.append(f"ungated register {name} matches no listed group")
+
+    for text in failures:
+        print(f"FAIL {text}")
+    if failures:
+        print(f"clock gating check failed ({len(failures)} faults)")
+        return 1
+    print(f"clock gating: {share(gated, traced)} of the registers gated, every ungated register listed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
