@@ -32,11 +32,14 @@ reset_x: $(CHECK_MODELS)
 # The tables are written afresh on every call, since the layout under test can be a placed or a routed one.
 bank_report: $(CHECK_DEF)
 	@mkdir -p $(CHECKS_BUILD)/bank_report
-	$(CHECK_TIMING_ENV) TIMING_WORK=$(CHECKS_BUILD)/bank_report BANK_TSV=$(CHECKS_BUILD)/bank_report/bank_report.tsv \
-	  $(CHECK_LAYPNR) scripts/bank_report.tcl > $(CHECKS_BUILD)/bank_report/bank_report.log 2>&1 \
-	  || { tail -20 $(CHECKS_BUILD)/bank_report/bank_report.log; exit 1; }
-	python3 scripts/check_bank_report.py $(CHECKS_BUILD)/bank_report/bank_report.tsv \
-	  --summary $(CHECKS_BUILD)/bank_report/bank_report.rpt
+	for mode in func shift; do \
+	  $(CHECK_TIMING_ENV) SDC_FILE=constraints/$$mode.sdc TIMING_WORK=$(CHECKS_BUILD)/bank_report \
+	    BANK_TSV=$(CHECKS_BUILD)/bank_report/bank_report_$$mode.tsv \
+	    $(CHECK_LAYPNR) scripts/bank_report.tcl > $(CHECKS_BUILD)/bank_report/bank_report_$$mode.log 2>&1 \
+	    || { tail -20 $(CHECKS_BUILD)/bank_report/bank_report_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/check_bank_report.py $(CHECKS_BUILD)/bank_report/bank_report_func.tsv \
+	  --shift $(CHECKS_BUILD)/bank_report/bank_report_shift.tsv --summary $(CHECKS_BUILD)/bank_report/bank_report.rpt
 
 clock_skew: $(CHECK_DEF)
 	@mkdir -p $(CHECKS_BUILD)/clock_skew
@@ -65,8 +68,32 @@ checks_cases: checks_cases_tables $(CHECK_MODELS)
 
 # all checks on one layout; the skew check waits for the clock tree
 checks_placed:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k vt_mix reset_x scan_shift bank_report
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k vt_mix reset_x scan_shift bank_report clock_gating scan_share
 
 checks_routed:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k vt_mix scan_shift bank_report clock_skew \
-	  CHECK_DEF=$(ROUTED_DEF) CHECK_NETLIST=$(ROUTED_NETLIST) CHECKS_BUILD=$(CHECKS_BUILD)/routed
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k vt_mix scan_shift bank_report clock_skew clock_gating scan_share \
+	  lef_check liberty_check CHECK_DEF=$(ROUTED_DEF) CHECK_NETLIST=$(ROUTED_NETLIST) CHECKS_BUILD=$(CHECKS_BUILD)/routed
+
+# The ten worst endpoints, timed on the netlist and parasitics that sign-off read, one session per mode and
+# corner. SIGNOFF_TIMING= leaves out the comparison with sign-off's worst slack.
+SIGNOFF_OUT ?= build/signoff/retry_decoder
+ENDPOINT_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+ENDPOINT_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+LIBERTY_COPIES ?= $(SIGNOFF_OUT)/liberty
+SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/timing
+
+.PHONY: worst_endpoints
+
+worst_endpoints:
+	@mkdir -p $(CHECKS_BUILD)/worst_endpoints
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    FLOW_DIR=flow FLOW_OUT=$(FLOW_OUT) SDC_FILE=constraints/$$mode.sdc ENDPOINT_CORNER=$$corner \
+	      ENDPOINT_NETLIST=$(ENDPOINT_NETLIST) ENDPOINT_SPEF=$(ENDPOINT_PARASITICS)/$$corner.spef \
+	      LIBERTY_COPIES=$(LIBERTY_COPIES) ENDPOINT_OUT=$(CHECKS_BUILD)/worst_endpoints/$${mode}_$$corner \
+	      $(CHECK_LAYPNR) scripts/worst_endpoints.tcl > $(CHECKS_BUILD)/worst_endpoints/$${mode}_$$corner.log 2>&1 \
+	      || { tail -20 $(CHECKS_BUILD)/worst_endpoints/$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/worst_endpoints.py $(CHECKS_BUILD)/worst_endpoints $(if $(SIGNOFF_TIMING),--signoff $(SIGNOFF_TIMING)) \
+	  --summary $(CHECKS_BUILD)/worst_endpoints/worst_endpoints.rpt

@@ -19,7 +19,7 @@ droute: $(ROUTE_BUILD)/route.odb
 eco: $(ROUTE_BUILD)/final.def
 gds: $(ROUTE_BUILD)/final.gds
 views: $(foreach corner,$(ROUTE_CORNERS),$(ROUTE_VIEWS)/$(DESIGN_TOP)_$(corner).lib $(ROUTE_VIEWS)/$(DESIGN_TOP)_$(corner).spef) \
-  $(foreach kind,v sdc lef,$(ROUTE_VIEWS)/$(DESIGN_TOP).$(kind))
+  $(foreach kind,v lef,$(ROUTE_VIEWS)/$(DESIGN_TOP).$(kind)) $(foreach mode,func shift,$(ROUTE_VIEWS)/$(DESIGN_TOP)_$(mode).sdc)
 layout_picture: doc/layout.png
 route: eco gds views layout_picture
 
@@ -60,14 +60,22 @@ $(ROUTE_VIEWS)/views.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
+$(ROUTE_VIEWS)/views_shift.sdc: constraints/shift.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
 $(eval $(call content_stamp,$(ROUTE_STAMPS)/views.sha,$(ROUTE_BUILD)/final.def constraints/func.sdc flow/views.tcl))
 $(ROUTE_VIEWS)/$(DESIGN_TOP)_%.lib: $(ROUTE_STAMPS)/views.sha $(ROUTE_VIEWS)/views.sdc
-	$(ROUTE_ENV) VIEW_CORNER=$* VIEW_SDC=$(ROUTE_VIEWS)/views.sdc $(ROUTE_PNR) flow/views.tcl \
+	$(ROUTE_ENV) VIEW_CORNER=$* VIEW_MODE=func VIEW_SDC=$(ROUTE_VIEWS)/views.sdc $(ROUTE_PNR) flow/views.tcl \
 	  > $(ROUTE_LOGS)/views_$*.log 2>&1 || { tail -20 $(ROUTE_LOGS)/views_$*.log; exit 1; }
 
-# the netlist, the constraints and the abstract come from the typical session, each SPEF from its own
-$(foreach kind,v sdc lef,$(ROUTE_VIEWS)/$(DESIGN_TOP).$(kind)): $(ROUTE_VIEWS)/$(DESIGN_TOP)_typical.lib ;
+# the netlist, the func constraints and the abstract come from the typical session, each SPEF from its own
+$(ROUTE_VIEWS)/$(DESIGN_TOP).v $(ROUTE_VIEWS)/$(DESIGN_TOP).lef $(ROUTE_VIEWS)/$(DESIGN_TOP)_func.sdc: $(ROUTE_VIEWS)/$(DESIGN_TOP)_typical.lib ;
 $(ROUTE_VIEWS)/$(DESIGN_TOP)_%.spef: $(ROUTE_VIEWS)/$(DESIGN_TOP)_%.lib ;
+
+$(ROUTE_VIEWS)/$(DESIGN_TOP)_shift.sdc: $(ROUTE_VIEWS)/$(DESIGN_TOP)_typical.lib $(ROUTE_VIEWS)/views_shift.sdc flow/views.tcl
+	$(ROUTE_ENV) VIEW_CORNER=typical VIEW_MODE=shift VIEW_SDC=$(ROUTE_VIEWS)/views_shift.sdc $(ROUTE_PNR) flow/views.tcl \
+	  > $(ROUTE_LOGS)/views_shift.log 2>&1 || { tail -20 $(ROUTE_LOGS)/views_shift.log; exit 1; }
 
 $(eval $(call content_stamp,$(ROUTE_STAMPS)/picture.sha,$(ROUTE_BUILD)/final.def scripts/layout_picture.py))
 $(ROUTE_BUILD)/layout.png: $(ROUTE_STAMPS)/picture.sha
@@ -92,3 +100,38 @@ eqcheck_routed: $(ROUTE_VIEWS)/$(DESIGN_TOP)_typical.lib
 	python3 tools/eqcheck_job.py --netlist $(ROUTE_VIEWS)/$(DESIGN_TOP).v --synth $(FLOW_BUILD)/synth --out $(ROUTE_EQ) --threads $(ROUTE_THREADS)
 	cd $$(realpath $(ROUTE_EQ)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	@tail -3 $(ROUTE_EQ)/run.log
+
+# hand-off views kept in views/, which sign-off compares with a fresh build
+VIEWS_KEPT := $(DESIGN_TOP).lef $(foreach corner,$(ROUTE_CORNERS),$(DESIGN_TOP)_$(corner).lib) \
+  $(foreach mode,func shift,$(DESIGN_TOP)_$(mode).sdc)
+.PHONY: views_commit view_sums liberty_check
+views_commit:
+	@mkdir -p views
+	cp $(addprefix $(ROUTE_VIEWS)/,$(VIEWS_KEPT)) views/
+
+view_sums:
+	python3 scripts/view_sums.py $(ROUTE_BUILD)/final.gds $(ROUTE_VIEWS)/$(DESIGN_TOP).v \
+	  $(foreach corner,$(ROUTE_CORNERS),$(ROUTE_VIEWS)/$(DESIGN_TOP)_$(corner).spef)
+
+# timing models against flat timing of the routed netlist, one session a corner
+MODEL_CHECK := $(ROUTE_BUILD)/model_check
+MODEL_SLEW ?= 20
+MODEL_LOAD ?= 5
+$(MODEL_CHECK)/%.tsv: $(ROUTE_VIEWS)/$(DESIGN_TOP)_%.lib $(ROUTE_VIEWS)/$(DESIGN_TOP).v $(ROUTE_VIEWS)/views.sdc \
+  scripts/port_timing.tcl
+	@mkdir -p $(@D)
+	FLOW_DIR=flow FLOW_OUT=$(ROUTE_BUILD) MODEL_CORNER=$* MODEL_NETLIST=$(ROUTE_VIEWS)/$(DESIGN_TOP).v \
+	  MODEL_SPEF=$(ROUTE_VIEWS)/$(DESIGN_TOP)_$*.spef MODEL_SDC=$(ROUTE_VIEWS)/views.sdc MODEL_SLEW=$(MODEL_SLEW) \
+	  MODEL_LOAD=$(MODEL_LOAD) MODEL_TSV=$@ $(ROUTE_PNR) scripts/port_timing.tcl > $(MODEL_CHECK)/$*.log 2>&1 \
+	  || { tail -20 $(MODEL_CHECK)/$*.log; exit 1; }
+
+# every corner is compared before the verdict, and a model with one arc moved by 10 ps must fail
+liberty_check: $(foreach corner,$(ROUTE_CORNERS),$(MODEL_CHECK)/$(corner).tsv)
+	python3 scripts/shift_liberty_arc.py --liberty $(ROUTE_VIEWS)/$(DESIGN_TOP)_slow.lib --pin 'smp_data[0]' \
+	  --timing-type hold_rising --shift 10 --out $(MODEL_CHECK)/shifted_slow.lib
+	python3 scripts/expect_failure.py --message "smp_data[0] hold to clk, rise: model" -- \
+	  python3 scripts/check_liberty_model.py --liberty $(MODEL_CHECK)/shifted_slow.lib --flat $(MODEL_CHECK)/slow.tsv
+	status=0; for corner in $(ROUTE_CORNERS); do \
+	  python3 scripts/check_liberty_model.py --liberty $(ROUTE_VIEWS)/$(DESIGN_TOP)_$$corner.lib \
+	    --flat $(MODEL_CHECK)/$$corner.tsv || status=1; \
+	done; exit $$status
