@@ -133,8 +133,9 @@ For each lane and edge *j*:
    *m* of the other edges, and ``par`` the exclusive OR of all ``s[j]``.
 #. ``Rnew[j]`` has the magnitude ``max(M - OFFSET, 0)``, with
    ``M = min2`` for ``j = idx`` and ``min1`` otherwise, and is negative when
-   ``par XOR s[j]`` is 1. Rold is formed the same way from the layer's stored
-   ``min1``, ``min2``, ``idx`` and signs.
+   ``par XOR s[j]`` is 1. An ``OFFSET`` of 0 gives plain min-sum. Rold is
+   formed the same way from the layer's stored ``min1``, ``min2``, ``idx``
+   and signs.
 #. ``Qnew = sat(T[j] + Rnew[j])`` is written back.
 
 The hard decision of a bit is 1 when its posterior is negative. A trial
@@ -336,16 +337,20 @@ and a 10% derate on the SRAMs, whose views are typical only.
 Floorplan
 ---------
 
-The outline is derived from the synthesized netlist. With a standard-cell
-area A_c and the 20 macros' area A_m = 33,327 um2, the L-shaped core must
-hold ``(A_c + A_m) / 0.46``. The L is the W x H bounding box (W = 1.5 H)
-without its 0.4 W x 0.5 H notch, so its area is ``0.8 W H = 1.2 H^2`` and
-``H = sqrt((A_c + A_m) / (0.46 x 1.2))``. H is rounded up to an even number
-of 0.27 um rows, so that the notch's lower edge lies on a row boundary, and W
-up to a multiple of five 0.054 um sites. The long arm loses its top row,
-whose rail would lie on the notch's edge. With the first synthesis
-(A_c = 16,784 um2) this gives W = 451.98 um, H = 301.32 um, a notch of
-180.79 x 150.66 um and a core of 108,952 um2.
+The outline was derived from the synthesized netlist and was frozen with the
+RTL. With a standard-cell area A_c and the 20 macros' area A_m = 33,327 um2,
+the L-shaped core must hold ``(A_c + A_m) / 0.46``. The L is the W x H
+bounding box (W = 1.5 H) without its 0.4 W x 0.5 H notch, so its area is
+``0.8 W H = 1.2 H^2`` and ``H = sqrt((A_c + A_m) / (0.46 x 1.2))``. H is
+rounded up to an even number of 0.27 um rows, so that the notch's lower edge
+lies on a row boundary, and W up to a multiple of five 0.054 um sites. The
+long arm loses its top row, whose rail would lie on the notch's edge. The
+frozen netlist (A_c = 16,837 um2) gave W = 452.79 um, H = 301.86 um and a
+notch of 181.116 x 150.93 um, with its inner corner at (271.674, 150.93).
+These figures are fixed in ``flow/settings.tcl``, so the floorplan no longer
+follows synthesis. The floorplan reports the utilization of the synthesized
+netlist against them, and the floorplan check fails when the die differs
+from the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -396,6 +401,54 @@ measures it: a bounding box of 452.79 x 301.86 um without a notch of
 181.12 x 150.93 um, so a die and core of 109,343 um2, of which the
 synthesized cells and the macros fill 45.88%. A later change to the RTL
 needs a reason from a report, a review or a failing test.
+
+One change followed. Sign-off's RTL comparison pairs registers by name and
+numbers the bits of an array from 0, while synthesis keeps the declared
+indices. The register exchange of ``sova_engine`` was declared as
+``decision [31:3]`` and ``reliability [8][31:3]``, so the comparison of
+run 7 paired ``decision[s][3]`` of the netlist with the RTL's bit at index 6
+and reported 30 of 22,274 registers different and 2,280 without a partner.
+Both arrays are now declared from 0 (``[28:0]``), with every index moved by
+3 and no other change. Synthesis gives the same cell area (16,836.5 um2).
+
+Size
+----
+
+The plan first estimated about 59,000 cells. At 64 lanes synthesis gives
+about 110,000, which is the planned size from the freeze on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - first estimate
+     - synthesized cells
+   * - ``joint_detector`` (two engines)
+     - 12,000
+     - 29,859
+   * - ``ranker``
+     - 6,000
+     - 8,240
+   * - ``ldpc_decoder``
+     - 36,000
+     - 67,295
+   * - ``sample_store``, sequencer, output stream, control and AXI
+     - 5,000
+     - 4,473
+   * - total
+     - about 59,000
+     - 109,867
+
+Most of the excess lies in three places. The two detector engines take
+17,900 cells more than estimated, most of them the register exchange of 29
+decisions and reliabilities for eight states (about 2,160 registers an
+engine) and its selection logic. About 14,000 of the decoder's cells are
+inverters on the outputs of the library's inverting flip-flops, because the
+kit's scan flop has only an inverted output. The running syndrome takes
+about 10,500 cells. Every register is also kept through synthesis, so that
+the RTL comparison can pair them. Halving the lanes would remove about
+15,000 cells of lane logic and little else, while each trial's bound would
+grow from 17,300 to 23,060 cycles, so the design keeps 64 lanes.
 
 Scan and test
 -------------
