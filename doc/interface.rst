@@ -221,7 +221,7 @@ listed gets SLVERR, and a read of it returns 0.
      - RW
      - 0x0000_1253
      - ``PIN_COUNT`` [2:0] (1 to 6), ``ITER_CAP`` [7:4] (1 to 15),
-       ``REL_SHIFT`` [10:8], ``OFFSET`` [15:12]; other bits read 0
+       ``REL_SHIFT`` [10:8], ``OFFSET`` [15:12] (0 to 15); other bits read 0
    * - 0x008
      - ``TARGET0``
      - RW

@@ -120,7 +120,7 @@ def main():
     cases.set_defaults(handler=command_cases)
 
     find = commands.add_parser("search", help="look for seeds that give a case its behaviour")
-    find.add_argument("kind", choices=["clean", "retry", "late", "never", "clean2", "custom"])
+    find.add_argument("kind", choices=["clean", "retry", "late", "never", "clean2", "custom", "plain", "flips"])
     find.add_argument("--sigma", type=float, required=True)
     find.add_argument("--first", type=int, default=0)
     find.add_argument("--count", type=int, default=30)

@@ -25,6 +25,12 @@ CASES = {
     # one detection error, in a column that layer 0 does not hold
     "stale": dict(seed=108, sigma=3.6, config=CONFIG_RESET),
     "custom": dict(seed=1, sigma=8.4, config=0x0000_2382, target0=0x3E07_0D05, target1=0x3D08_0C04),
+    # OFFSET 0, with a T of -64 in every lane. of the seeds searched, this one changes its result when
+    # lane 62 takes that T as magnitude 0
+    "plain": dict(seed=41, sigma=6.0, config=0x0000_0253),
+    # sign changes of the last layers flip check bits that the zero test still reads. of the seeds searched,
+    # this one moves its stop layer when one element of the even-column rotator of bus b does not shift
+    "flips": dict(seed=129, sigma=6.0, config=CONFIG_RESET),
 }
 
 

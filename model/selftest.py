@@ -124,6 +124,11 @@ def check_config(checks):
         except ValueError:
             refused += 1
     checks.expect(refused == 3, "PIN_COUNT 0 and 7 and ITER_CAP 0 are refused")
+    try:
+        accepted = Config.from_registers(0x0253).offset == 0
+    except ValueError:
+        accepted = False
+    checks.expect(accepted, "OFFSET 0 is accepted")
 
 
 def check_framing(checks):
@@ -166,10 +171,11 @@ def check_decoder(checks, code):
     config = Config.from_registers(case["config"])
     _, samples = codeword(case["seed"], case["sigma"], config, code)
     channel = detect(samples, config).channel
-    fast = decode(code, channel, 2, config.offset)
-    slow = layers_by_lane(code, channel, 2 * LAYERS, config.offset)
-    checks.expect(not fast.converged and (fast.posterior == slow).all(),
-                  "vectorized layers match a lane-by-lane decoder over two iterations")
+    for offset in (config.offset, 0):
+        fast = decode(code, channel, 2, offset)
+        slow = layers_by_lane(code, channel, 2 * LAYERS, offset)
+        checks.expect(not fast.converged and (fast.posterior == slow).all(),
+                      f"vectorized layers match a lane-by-lane decoder over two iterations with OFFSET {offset}")
 
 
 def table_entries(path):

@@ -6,7 +6,7 @@ module retry_decoder_tb;
   localparam int SAMPLE_BEATS = 4608;
   localparam int DECODED_BEATS = 256;
   localparam int RESULT_WORDS = 72;
-  localparam int CASE_COUNT = 8;
+  localparam int CASE_COUNT = 10;
 
   localparam int CLEAN = 0;
   localparam int CLEAN2 = 1;
@@ -16,6 +16,8 @@ module retry_decoder_tb;
   localparam int NEVER = 5;
   localparam int STALE = 6;
   localparam int CUSTOM = 7;
+  localparam int PLAIN = 8;
+  localparam int FLIPS = 9;
 
   function automatic string case_name(input int id);
     case (id)
@@ -26,6 +28,8 @@ module retry_decoder_tb;
       LATE: return "late";
       NEVER: return "never";
       STALE: return "stale";
+      PLAIN: return "plain";
+      FLIPS: return "flips";
       default: return "custom";
     endcase
   endfunction
@@ -975,8 +979,9 @@ module retry_decoder_tb;
     logic [31:0] data;
     logic [1:0] response;
     bit lost;
-    run_limit = 40000;
+    run_limit = 60000;
     load_case(CLEAN);
+    load_case(PLAIN);
     start_up();
 
     // reset values
@@ -1081,6 +1086,18 @@ module retry_decoder_tb;
     check_irq(IRQ_DONE);
     write_register(REG_IRQ_STATUS, IRQ_DONE);
     check_irq(0);
+
+    // OFFSET 0 decodes as plain min-sum
+    if (((result_word(PLAIN, 0) >> 12) & 32'hF) != 0)
+      fail("case plain does not set OFFSET 0");
+    program_case(PLAIN);
+    expect_register(REG_CONFIG, result_word(PLAIN, 0));
+    send_codeword(PLAIN);
+    wait_codewords(2);
+    check_result(PLAIN);
+    expect_counts(2, 0, 1);
+    check_irq(IRQ_DONE);
+    check_rank(PLAIN);
   endtask
 
   // core reset while the samples of a codeword arrive
@@ -1345,14 +1362,16 @@ module retry_decoder_tb;
 
   // long stalls on both streams
   task automatic run_backpressure();
-    run_limit = 60000;
+    run_limit = 90000;
     load_case(CLEAN);
     load_case(CLEAN2);
+    load_case(FLIPS);
     bound_checks = 1'b0;
     start_up();
-    if (result_word(CLEAN, 0) != result_word(CLEAN2, 0) || result_word(CLEAN, 1) != result_word(CLEAN2, 1) ||
-        result_word(CLEAN, 2) != result_word(CLEAN2, 2))
-      fail("cases clean and clean2 differ in configuration, so they cannot follow each other here");
+    for (int index = 0; index < 3; index++)
+      if (result_word(CLEAN2, index) != result_word(CLEAN, index) ||
+          result_word(FLIPS, index) != result_word(CLEAN, index))
+        fail("cases clean, clean2 and flips differ in configuration, so they cannot follow each other here");
     program_case(CLEAN);
     source_gap_percent = 30;
     source_pause_at = 1500;
@@ -1362,6 +1381,7 @@ module retry_decoder_tb;
     sink_stall_cycles = 6000;
     send_codeword(CLEAN);
     send_codeword(CLEAN2);
+    send_codeword(FLIPS);
     wait_codewords(1);
     check_result(CLEAN);
     source_gap_percent = 0;
@@ -1369,6 +1389,10 @@ module retry_decoder_tb;
     check_result(CLEAN2);
     check_rank(CLEAN2);
     expect_counts(2, 0, 0);
+    wait_codewords(3);
+    check_result(FLIPS);
+    check_rank(FLIPS);
+    expect_counts(3, 0, 0);
   endtask
 
   // six pins and the rank table of a retried codeword
