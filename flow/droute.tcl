@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/settings.tcl
 set corners {slow fast}
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/summary.tcl
+source $::env(FLOW_DIR)/notch.tcl
 set started [clock seconds]
 read_db $results/groute.odb
 set ::clock_tree_built 1
@@ -18,8 +19,13 @@ file mkdir $reports
 
 # detailed route
 lassign [split $signal_layers -] bottom_layer top_layer
+# While the router runs, the die is its bounding box and the notch a blockage that asks no spacing in a band
+# around each port end, and the outline is put back afterwards. With the polygon die the router would mark every
+# port that ends on the notch's edge as a short to it.
+set notch [block_notch]
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $reports/route_drc.rpt {*}$route_options
+restore_notch $notch
 set markers [marker_count $reports/route_drc.rpt]
 note_summary droute "router markers $markers, route [expr {[clock seconds] - $started}] s"
 

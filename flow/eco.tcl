@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/settings.tcl
 set corners {slow fast}
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/summary.tcl
+source $::env(FLOW_DIR)/notch.tcl
 set started [clock seconds]
 read_db $results/route.odb
 set ::clock_tree_built 1
@@ -69,8 +70,10 @@ if {$misses || $limit_misses} {
   detailed_placement
   global_route -end_incremental
   lassign [split $signal_layers -] bottom_layer top_layer
+  set notch [block_notch]
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $reports/eco_drc.rpt {*}$route_options
+  restore_notch $notch
   note_summary eco "router markers [marker_count $reports/eco_drc.rpt]"
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
