@@ -38,11 +38,11 @@ $(eval $(call content_stamp,$(ROUTE_STAMPS)/groute.sha,$(ROUTE_BUILD)/cts.odb fl
 $(ROUTE_BUILD)/groute.odb: $(ROUTE_STAMPS)/groute.sha
 	$(ROUTE_ENV) $(ROUTE_PNR) flow/groute.tcl > $(ROUTE_LOGS)/groute.log 2>&1 || { tail -20 $(ROUTE_LOGS)/groute.log; exit 1; }
 
-$(eval $(call content_stamp,$(ROUTE_STAMPS)/droute.sha,$(ROUTE_BUILD)/groute.odb flow/droute.tcl tools/hooks/droute.tcl))
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/droute.sha,$(ROUTE_BUILD)/groute.odb flow/droute.tcl flow/notch.tcl tools/hooks/droute.tcl))
 $(ROUTE_BUILD)/route.odb: $(ROUTE_STAMPS)/droute.sha
 	$(ROUTE_ENV) $(ROUTE_PNR) flow/droute.tcl > $(ROUTE_LOGS)/droute.log 2>&1 || { tail -20 $(ROUTE_LOGS)/droute.log; exit 1; }
 
-$(eval $(call content_stamp,$(ROUTE_STAMPS)/eco.sha,$(ROUTE_BUILD)/route.odb flow/eco.tcl tools/hooks/eco.tcl))
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/eco.sha,$(ROUTE_BUILD)/route.odb flow/eco.tcl flow/notch.tcl tools/hooks/eco.tcl))
 $(ROUTE_BUILD)/final.def: $(ROUTE_STAMPS)/eco.sha
 	$(ROUTE_ENV) $(ROUTE_PNR) flow/eco.tcl > $(ROUTE_LOGS)/eco.log 2>&1 || { tail -20 $(ROUTE_LOGS)/eco.log; exit 1; }
 	@grep -E '^(droute|eco) ' $(ROUTE_BUILD)/summary.txt
