@@ -42,6 +42,7 @@ early: $(FLOW_OUT)/stitched.def
 
 ci: code-check model-check bench-ci flow_ci checks_cases checks_placed early
 
-# the whole flow from synthesis to the GDS and views, then every check
+# the whole flow from synthesis to the GDS and views, then every check (SIGNOFF_ARGS=--record or --release)
+SIGNOFF_ARGS ?=
 signoff: route
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)

@@ -13,6 +13,31 @@ synth = "build/flow/synth/synth.v"
 def = "$route/final.def"
 gds = "$route/final.gds"
 
+# hand-off views, held to the ones that make views builds
+[[rebuilt]]
+committed = "views/retry_decoder.lef"
+built = "$route/views/retry_decoder.lef"
+
+[[rebuilt]]
+committed = "views/retry_decoder_slow.lib"
+built = "$route/views/retry_decoder_slow.lib"
+
+[[rebuilt]]
+committed = "views/retry_decoder_typical.lib"
+built = "$route/views/retry_decoder_typical.lib"
+
+[[rebuilt]]
+committed = "views/retry_decoder_fast.lib"
+built = "$route/views/retry_decoder_fast.lib"
+
+[[rebuilt]]
+committed = "views/retry_decoder_func.sdc"
+built = "$route/views/retry_decoder_func.sdc"
+
+[[rebuilt]]
+committed = "views/retry_decoder_shift.sdc"
+built = "$route/views/retry_decoder_shift.sdc"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
