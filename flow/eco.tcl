@@ -19,12 +19,20 @@ set rules $platform/rcx_patterns.rules
 
 # misses on extracted wires
 extract_parasitics -for_timing -ext_model_file $rules
-# Sign-off's own extraction has read setup at the slow corner from 8 ps worse to 7 ps better than here, and hold
-# at the fast corner up to 1.2 ps worse (into the SRAMs). The block keeps 20 ps of setup and 10 ps of hold at
+# Sign-off's own extraction has read setup at the slow corner from 8 ps worse to 9 ps better than here, and hold
+# at the fast corner up to 3 ps worse between registers. The block keeps 20 ps of setup and 10 ps of hold at
 # sign-off, since flat timing at the top reads hold inside it up to 6 ps worse, so ends under the margins are
 # repaired too.
 set setup_margin 25
-set hold_margin 13
+set hold_margin 15
+
+# Sign-off read hold into an SRAM 4.7 ps worse than this session (9.0 against 13.7 ps, run 8), from its own
+# extraction of the macro's clock net, so while the ECO reads and repairs hold the SRAM clock pins carry 7 ps
+# more hold uncertainty.
+set macro_clocks [get_pins -of_objects [get_cells -quiet * -filter "ref_name =~ fakeram*"] \
+  -filter "direction == input && name == clk"]
+set hold_uncertainty 8
+set_clock_uncertainty -hold [expr {$hold_uncertainty + 7}] $macro_clocks
 set misses 0
 unset_case_analysis [get_ports scan_en]
 with_output_to_variable limits {
@@ -79,6 +87,7 @@ if {$misses || $limit_misses} {
   global_connect
   check_placement
 }
+set_clock_uncertainty -hold $hold_uncertainty $macro_clocks
 note_summary eco "corners and clocks under the margins: $misses, limit violations: $limit_misses"
 write_db $results/final.odb
 write_def $results/final.def
