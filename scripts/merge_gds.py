@@ -55,8 +55,10 @@ def main():
     for index in [cell.cell_index() for cell in layout.each_cell() if cell.is_top() and cell.cell_index() != top.cell_index()]:
         layout.delete_cell_rec(index)
 
+    # no time stamps, so that a rebuild of the same layout gives the same file
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     layout.write(args.out, save)
     shapes = sum(1 for _ in top.each_shape(layout.layer(50, 0)))
     print(f"wrote {args.out}: {len(list(top.each_child_cell()))} cell masters, {top.child_instances()} instances, "
