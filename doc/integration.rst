@@ -1,0 +1,778 @@
+Retry decoder integration
+=========================
+
+The retry decoder is one flat hard macro on ASAP7, with 20 SRAM macros and
+two clocks, ``clk`` at 1.125 GHz and ``axi_clk`` at half that rate. Its
+outline is an L: a bounding box of 452.79 x 301.86 um without its top-right
+notch of 181.116 x 150.93 um, whose inner corner lies at (271.674, 150.93) um
+from the block's origin. The notch holds the read channel's ADC and
+equalizer, which abut the notch's vertical edge, where the sample stream
+enters. The decoded stream and AXI4-Lite leave on the bottom edge, and the
+scan ports are on the left edge. Ports and registers are specified in
+:doc:`interface` and the design in :doc:`plan`.
+
+Layout figures below name the run that produced them. Run 9 is the layout
+built at commit a7cd23e. Its pins and supply straps are read from the routed
+DEF, its router markers and the flow's own timing from the flow's summary,
+and its clock figures from ``make clock_skew``. Its bank, scan, clock gating
+and timing-model figures come from the project's checks on the routed layout
+and netlist. Sign-off run 9 timed the routed layout of run 9 in both modes
+at SS, TT and FF, with extracted parasitics, 5% OCV and the specification's
+uncertainty. It also measured the power on the workload at TT and ran the
+testbench, and the port timing, the worst slacks, the ``shift`` figures,
+the power and the workload's cycle count below come from it. The sign-off
+clock check, IR drop and the DRC deck were not part of sign-off run 9. Their
+figures still come from sign-off run 7, the layout built at commit 60a735e,
+also with extracted parasitics, 5% OCV and the specification's uncertainty.
+Run 9 has the same outline, grid and function as run 7, and the same pins
+as run 8 (commit 0a88c9e). Its detector register exchange is declared from index 0. Its ECO
+stage repairs setup to 25 ps and hold to 15 ps, and while it repairs hold
+the SRAM clock pins carry 7 ps more hold uncertainty, because sign-off's
+extraction puts the SRAM clocks later than the flow's. The stage added 8,629
+cells (146,522 after it).
+
+Outline and abstract
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bounding box
+     - 452.79 x 301.86 um (136,679 um2)
+   * - L-shaped area
+     - 109,343 um2
+   * - notch
+     - x 271.674 to 452.79 um, y 150.93 to 301.86 um
+   * - notch edge that the front end abuts
+     - the vertical edge at x = 271.674 um, y 150.93 to 301.86 um
+   * - rows
+     - 0.27 um rows of 0.054 um sites, with no row along the notch's lower
+       edge
+   * - signal routing
+     - M2 to M7 (M1 carries no signal wire)
+   * - supply
+     - M1 and M2 rails, M7, M8 and M9 straps, pins on the M9 straps (with
+       short shapes at the die edge on M1, M2, M7 and M8)
+
+The PDK defines no overlap layer, so the abstract (``views/retry_decoder.lef``)
+describes the L in its obstructions only. Its SIZE is the bounding box, and
+the obstructions cover the two rectangles of the L (x 0 to 452.79 um below
+y = 150.93 um, and x 0 to 271.674 um above it) on every layer from the wells
+to Pad. The notch carries no obstruction or pin of the block. A top-level
+placer that keeps instances apart by their SIZE sees the notch as part of
+the block, so the front end is placed in the notch as a fixed instance and
+checked against the obstructions.
+
+Pins
+----
+
+Sample pins are placed by name at a fixed pitch. Each ``scan_in[n]`` and
+``scan_out[n]`` is placed on the left edge beside the first and last flop of
+chain *n*. The pin placer chooses the order of the bottom groups within their
+regions, and the place of ``scan_en``, from the placed logic. Those places
+can change with every layout and must be taken from the released abstract.
+Bottom pins keep two M5 tracks clear of each M7 strap column (every 5.4 um
+from x = 5.4 um), where the grid's via stacks leave pads at the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - edge
+     - layer, pin shape
+     - order
+     - span (run 9)
+   * - sample stream
+     - ``smp_data[47:0]``, ``smp_last``, ``smp_ready``, ``smp_valid`` (51)
+     - notch vertical edge
+     - M4, 0.384 x 0.024 um
+     - from the bottom: ``smp_data[0]`` to ``smp_data[47]``, ``smp_last``,
+       ``smp_ready``, ``smp_valid``, every 2.62 um on M4 tracks
+     - y 160.908 to 291.852 um
+   * - AXI4-Lite, ``irq``, ``axi_clk``, ``axi_rst_n``
+     - 115
+     - bottom
+     - M5, 0.024 x 0.084 um
+     - pin placer
+     - x 10.092 to 80.556 um, within the region 10.0 to 80.558 um
+   * - decoded stream, ``clk``, ``rst_n``
+     - 70
+     - bottom
+     - M5, 0.024 x 0.084 um
+     - pin placer
+     - x 197.484 to 342.444 um, within the region 197.438 to 345.910 um
+   * - scan
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (17)
+     - left
+     - M4, 0.384 x 0.024 um (``scan_en`` 0.084 x 0.024 um)
+     - beside the chain ends. In run 9, from the bottom: ``scan_in[0]``,
+       ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``, ``scan_out[2]``,
+       ``scan_in[2]``, ``scan_in[3]``, ``scan_out[3]``, ``scan_in[4]``,
+       ``scan_out[4]``, ``scan_in[5]``, ``scan_en``, ``scan_out[5]``,
+       ``scan_in[6]``, ``scan_out[6]``, ``scan_in[7]``, ``scan_out[7]``
+     - y 8.076 to 258.924 um
+   * - supply
+     - ``VDD``, ``VSS``
+     - whole L
+     - M9 straps (see Power)
+     -
+     -
+
+The decoded-stream region is centred below the notch's vertical edge,
+between the two groups of posterior banks, and the AXI region lies at the
+left end of the bottom edge, left of the posterior banks. In run 9 ``clk``
+is at x = 200.748 um and ``axi_clk`` at x = 49.836 um. Every pin of run 9
+lies where it lay in run 8, and the abstract is the same file as run 8's.
+The sample pins end on the notch's edge, and the ECO stage of run 9 ends
+with no router marker there or elsewhere.
+
+Clocks
+------
+
+``axi_clk`` must come from the same source as ``clk``, divided by two, with
+each of its rising edges on a rising edge of ``clk`` at the ports. The
+constraints time every path between the two clocks as an ordinary
+synchronous path on that assumption, so a phase error between the two clock
+pins comes straight out of the slack of those paths. The error that the
+present layout can take is given by the least setup and hold slack between
+the trees.
+
+Each tree is balanced inside the block. A chain of buffers at the
+``axi_clk`` pin (nine cells in run 9) delays the small AXI tree to the mean
+arrival of the core tree. Insertion delay is the arrival at the register
+clock pins, taken midway between the early and late arrival under OCV. SRAM
+clock pins are not counted, since their clock pins end the tree at a
+different insertion delay.
+
+.. list-table:: Insertion delay (ps), ``make clock_skew`` on run 9
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` least
+     - ``clk`` mean
+     - ``clk`` most
+     - ``axi_clk`` least
+     - ``axi_clk`` mean
+     - ``axi_clk`` most
+     - ``axi_clk`` mean less ``clk`` mean
+   * - SS
+     - 297.3
+     - 314.6
+     - 347.3
+     - 316.2
+     - 317.8
+     - 319.2
+     - +3.2
+   * - TT
+     - 225.5
+     - 239.1
+     - 263.8
+     - 234.4
+     - 235.7
+     - 237.0
+     - -3.5
+   * - FF
+     - 182.0
+     - 197.0
+     - 223.8
+     - 185.7
+     - 187.2
+     - 188.4
+     - -9.8
+
+The trees have 24,308 (``clk``) and 222 (``axi_clk``) register sinks in
+run 9. The plan bounds the difference of the mean arrivals at 44.5 ps, 5% of
+the ``clk`` period, at every corner. The sign-off clock check of run 7 gives
+a skew of 64.2 ps within ``clk``, 30.1 ps at the port registers, and a worst
+clock slew of 40.8 ps. The timing models carry each tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on its clock pin,
+so a top-level tree can be balanced against the block.
+
+.. list-table:: Phase error between the clock pins (ps), ``make clock_skew`` on run 9
+   :header-rows: 1
+
+   * - corner
+     - ``axi_clk`` later than ``clk``, at most
+     - ``axi_clk`` earlier than ``clk``, at most
+   * - SS
+     - 61.4
+     - 82.4
+   * - TT
+     - 39.6
+     - 59.0
+   * - FF
+     - 25.9
+     - 42.8
+
+Both limits come from hold paths (``clk`` to ``axi_clk`` for a late
+``axi_clk``, ``axi_clk`` to ``clk`` for an early one), so the top must hold
+the two pins within 25.9 ps of each other at FF.
+
+Clock gates drive 23,145 of the 24,513 registers and latches (94.42%) and
+the clock pins of all 20 SRAMs in run 9. Every ungated register belongs to a
+group listed with its reason in ``scripts/ungated_registers.tsv``, and the
+clock gating check fails on any other.
+
+The block's constraints carry a setup uncertainty of 27 ps on ``clk`` and
+50 ps on ``axi_clk`` and a hold uncertainty of 8 ps on both, in both modes.
+Jitter of the clock source beyond these figures is not covered by the
+block's timing.
+
+Port timing
+-----------
+
+Every budget counts from the mean clock arrival at the block's registers.
+The outside uses the budget, and the block uses what is left of the period
+after the setup uncertainty. The block's time below is that remainder less
+the slack, so it includes the setup time of the capturing register and its
+clock offset from the mean. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and
+outputs see 5 fF. Every minimum input and output delay is 0, so the hold
+slack is the margin that the outside has at each port. The timing models
+include the insertion delay in their arcs, so top-level timing with the
+models needs no separate clock latency for the block.
+
+.. list-table:: Port timing in ``func`` (ps), sign-off run 9
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside budget
+     - block's time at SS
+     - setup slack at SS
+     - hold slack at FF
+   * - ``smp_valid``, ``smp_data``, ``smp_last``
+     - ``clk``
+     - 310
+     - 389.9
+     - +162.1
+     - +14.4
+   * - ``smp_ready``
+     - ``clk``
+     - 310
+     - 325.7
+     - +226.3
+     - +78.5
+   * - ``dec_ready``
+     - ``clk``
+     - 445
+     - 374.8
+     - +42.2
+     - +25.3
+   * - ``dec_valid``, ``dec_data``, ``dec_last``, ``dec_fail``
+     - ``clk``
+     - 445
+     - 264.8
+     - +152.2
+     - +52.7
+   * - AXI4-Lite inputs
+     - ``axi_clk``
+     - 890
+     - 257.2
+     - +580.8
+     - +16.5
+   * - AXI4-Lite outputs and ``irq``
+     - ``axi_clk``
+     - 890
+     - 203.7
+     - +634.3
+     - +52.4
+   * - ``scan_in`` (idle in ``func``)
+     - ``clk``
+     - 445
+     - 302.6
+     - +114.4
+     - +17.9
+   * - ``scan_out`` (idle in ``func``)
+     - ``clk``
+     - 445
+     - 271.0
+     - +146.0
+     - +46.5
+   * - ``rst_n``, ``axi_rst_n`` to their first synchronizer stage
+     - none
+     - bound of 445 within the block
+     - 390.1
+     - +54.9
+     -
+
+``dec_ready`` has the least margin of the data ports. The sample stream's
+budget is the smallest, because the front end abuts the notch, and the
+decoded stream's allows for the buffer manager across the fabric. In
+``shift`` every port has 1,000 ps on either side, a fifth of the 5 ns
+period.
+
+Throughput
+----------
+
+A codeword is 4,608 sample beats, and trial 0 starts only after the last of
+them, since the second detector engine starts in the middle of the codeword.
+A trial that stops after its layer *n* (counted from 0) ends by cycle
+``9,340 + 50n``, so a trial at ``ITER_CAP`` iterations takes at most
+``9,290 + 1,600 x ITER_CAP`` cycles (17,290 at the reset cap of five, against
+the specification's 17,300). A codeword runs at most ``2^PIN_COUNT`` trials:
+8 with the reset configuration and 64 with six pins. The testbench allows
+64 cycles for the path from the sample port into trial 0 and from the last
+decision to the output register, which the trial budget does not count, and
+the 256 decoded beats follow at one a cycle while ``dec_ready`` is high.
+
+.. list-table:: First sample beat to last decoded beat, at full rate on both streams
+   :header-rows: 1
+
+   * - case
+     - cycles, at most
+     - time at 0.889 ns
+     - source
+   * - one trial, stopping at the end of the first iteration
+     - 15,818
+     - 14.1 us
+     - derived
+   * - one trial at ``ITER_CAP`` 5
+     - 22,218
+     - 19.8 us
+     - derived
+   * - 8 trials at ``ITER_CAP`` 5 (reset configuration)
+     - 143,248
+     - 127.3 us
+     - derived
+   * - 64 trials at ``ITER_CAP`` 5 (six pins)
+     - 1,111,488
+     - 988.1 us
+     - derived
+
+These bounds are ``4,928 + trials x (9,290 + 1,600 x ITER_CAP)`` cycles. The
+testbench reads the longest trial of each codeword (``TRIAL_CYCLES``) and
+requires it to lie at most 7 cycles below the schedule's bound, and its
+``workload`` run measured 17,290 cycles for a trial at the cap. That run,
+two trials of the ``retry`` case from reset to the last register read,
+measured 39,165 cycles in sign-off run 9. The testbench also checks in every
+run but ``backpressure``, and for every codeword that is not aborted, that
+no more than ``trials x (9,300 + 1,600 x ITER_CAP) + 64`` cycles pass from
+the last sample beat to the first decoded beat. Those are the only
+measured figures. The rest of the table is derived from the schedule in
+:doc:`plan`.
+
+``smp_ready`` is low from the last beat of a codeword until its last trial
+has ended. The next codeword is then accepted at once, while the decoded
+beats of the current one are still being sent, so back-to-back codewords
+can be accepted every ``4,608 + trials x (9,290 + 1,600 x ITER_CAP)``
+cycles plus the port path, as long as the decoded stream is not held back. A codeword whose
+trials end while the one before it is still being sent waits for it.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are
+asynchronous and active low, and each passes a two-flop synchronizer in its
+own domain. A domain enters reset at the second rising edge of its clock
+that finds its pin low and leaves it at the second edge that finds the pin
+high, so a reset pulse must span two rising edges of that clock, and the
+clock must run during reset. Every flop has a synchronous reset or none.
+
+No sequencing is required. Either reset can be asserted or released at any
+time and in any order. While either domain is in reset, both ends of every
+toggle crossing are held clear, so a reset of one domain alone gives the
+other no false command or event.
+
+.. list-table:: Ports in reset
+   :header-rows: 1
+
+   * - ports
+     - ``rst_n`` low alone
+     - ``axi_rst_n`` low alone
+   * - ``smp_ready``
+     - low
+     - as in operation
+   * - ``dec_valid``
+     - low. A decoded frame in progress ends without ``dec_last``.
+     - as in operation
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid``, ``s_axi_rvalid``
+     - as in operation. Accesses to core registers complete with SLVERR and
+       read data 0, and ``STATUS.CORE_RESET`` reads 1.
+     - low. An access in progress is lost.
+   * - ``irq``
+     - as in operation. The AXI registers keep their values.
+     - low
+   * - ``dec_data``, ``dec_last``, ``dec_fail``, ``s_axi_bresp``,
+       ``s_axi_rdata``, ``s_axi_rresp``
+     - meaningful only while their valid is high, as in operation
+     - meaningful only while their valid is high, as in operation
+
+With both pins low, both columns apply. A core reset abandons the trial in
+progress and loses the codeword, and the next beat accepted is beat 0 of a
+frame. An AXI reset returns the AXI registers to their reset values, while
+a codeword in progress keeps the configuration that it latched and loses
+its events. A transfer offered in the first cycle after a reset ends waits
+for the port's ready and is then served as normal. The testbench runs each
+reset alone and both together in mid-traffic (``tb/README.rst``).
+
+Scan and test
+-------------
+
+Every flop is a scan flop, stitched by location into eight chains. Chain *n*
+runs from ``scan_in[n]`` to ``scan_out[n]``. A lockup latch is placed
+wherever a chain passes from ``clk`` to ``axi_clk`` flops. It holds the
+shifted bit for half a cycle and is not counted as a flop. Run 9 has three
+(``scan_lockup_0`` to ``scan_lockup_2``, one in each of chains 0 to 2). The
+scan flop has only an inverted output, so a chain with an odd number of
+flops delivers its pattern inverted.
+
+.. list-table:: Chains, run 9
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - shifted pattern at ``scan_out``
+   * - 0
+     - 3,066
+     - true
+   * - 1
+     - 3,063
+     - inverted
+   * - 2
+     - 3,064
+     - true
+   * - 3
+     - 3,063
+     - inverted
+   * - 4
+     - 3,064
+     - true
+   * - 5
+     - 3,063
+     - inverted
+   * - 6
+     - 3,064
+     - true
+   * - 7
+     - 3,063
+     - inverted
+
+All 24,510 flops of run 9 lie in the chains, and the scan shift simulation
+of the routed netlist of run 9 passed through all eight. ``scan_en`` high
+makes every scan flop take its scan input and opens every clock gate. In the
+``shift`` mode both clocks run at 5.0 ns (200 MHz) and in phase, and the
+tester's input and output budgets are 1,000 ps. Sign-off run 9 met ``shift``
+with +54.4 ps of setup at SS (the reset pin bound) and +14.2 ps of hold at
+FF (at the scan input of a write data register of posterior bank 1). In
+that run the least hold slack at the scan ports is +41.0 ps at SS and
++17.9 ps at FF, and every setup slack at the scan ports exceeds 3.6 ns.
+Only ``func`` and ``shift`` are constrained, so capture cycles, which run
+with ``scan_en`` low, are timed only as ``func``. In operation ``scan_en``
+must be held low, and ``scan_in`` may be tied.
+
+Power
+-----
+
+The grid is a mesh over the whole L. The top connects to the M9 straps,
+which are the block's supply pins. The M8 offset is set from the position
+of the ranker's SRAM, so that a VSS strap overlaps its bottom edge and a VDD
+strap lies along its top edge, and it moves whenever that SRAM moves.
+
+.. list-table:: Supply straps, run 9 (centres from the block's origin)
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch for each net
+     - VSS centres
+     - VDD centres
+   * - M9
+     - vertical
+     - 1.6 um
+     - 10.8 um
+     - x = 2.7 + 10.8k um
+     - x = 8.1 + 10.8k um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 10.8 um
+     - y = 3.88 + 10.8k um
+     - y = 9.28 + 10.8k um
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - x = 5.4 + 10.8k um
+     - x = 10.8 + 10.8k um
+
+The M9 straps left of the notch run the full height of the block, and
+those below the notch end at y = 149.93 um. The M7 straps lie half-way
+between the M9 columns and join the M1 and M2 rails and the SRAMs' M4
+supply pins to M8. The ranker's SRAM
+has M7 straps of its own, VSS and VDD alternating every 1.6 um.
+
+.. list-table:: Power on the workload at TT (0.7 V), sign-off run 9
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power on the workload
+     - 119.7 mW
+   * - of which SRAMs (estimate, typical-only SRAM models)
+     - 76.1 mW
+   * - of which clock network, registers and combinational logic
+     - 14.9, 13.1 and 15.6 mW
+   * - leakage, included in the figures above
+     - 2.9 mW
+
+The switching activity comes from a simulation without cell delays, so the
+power does not include glitches.
+
+The IR analysis feeds the block through bumps on a 50 um pitch for each
+rail: VDD bumps at (12.5 + 50i, 12.5 + 50j) um and VSS bumps at
+(37.5 + 50i, 37.5 + 50j) um, 45 and 42 of them inside the L. Each bump is
+modelled as a 16 um square pad that feeds the M9 straps of its rail beneath
+it at points 4 um apart, with no drop above the pad. Every SRAM is modelled
+at 3 mW while accessed.
+
+.. list-table:: Static IR drop at TT (0.7 V), sign-off run 7
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - static drop, VDD
+     - 1.84% (12.9 mV), at the ranker's SRAM
+   * - static drop, VSS
+     - 1.16% (8.1 mV), at the ranker's SRAM
+   * - share of the 3% limit left to the levels above, VDD
+     - 1.16% (8.1 mV)
+   * - share of the 3% limit left to the levels above, VSS
+     - 1.84% (12.9 mV)
+
+The drops of the levels add, so the package, bumps and top grid together
+must stay within the shares above at the bump positions that the analysis
+assumed. A coarser bump pitch, or bumps off the M9 straps, invalidates the
+block's figure.
+
+Timing views and margins
+------------------------
+
+The hand-off views are kept in ``views/``. Each begins with a line naming
+the script that wrote it, and each equals the file that the layout build
+writes to ``build/route/views/``.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``retry_decoder.lef``
+     - abstract with the L in its obstructions (see Outline and abstract)
+   * - ``retry_decoder_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS, TT and FF
+   * - ``retry_decoder_func.sdc``
+     - constraints of the ``func`` mode
+   * - ``retry_decoder_shift.sdc``
+     - constraints of the ``shift`` mode
+
+The timing models are written from the routed block with the ``func``
+constraints, less the input driver, which would otherwise be counted into
+every arc. Both SDC files are written from the routed block without the
+input driver. They propagate both clocks, and every port delay refers to the
+clock pin of one register of its tree (``-reference_pin``), which stands for
+the mean arrival of that tree.
+
+In run 9 the models' minimum periods at SS are 863.9 ps for ``clk`` and
+625.6 ps for ``axi_clk``. Their 956 arcs agree with flat timing of the
+routed netlist within 2.0 ps at every corner (input slew 20 ps, load 5 fF,
+tolerance 5 ps), and the abstract has the same 255 pins as the layout. These
+ports have no arc: the two clock pins, ``scan_en`` (held low in ``func``),
+``s_axi_awprot``, ``s_axi_arprot`` and ``s_axi_wdata`` bits 22, 23, 30 and
+31, which load nothing in the routed netlist.
+
+The SRAMs have typical views only, which serve every corner. The constraints
+derate SRAM cell delays by 1.10 late and 0.90 early and their setup checks
+by 1.10, on top of the 5% OCV, so every figure of a path through an SRAM is
+an estimate. The flow's own timing after the ECO stage of run 9 gives a
+worst setup slack of +25.1 ps at SS and a worst hold slack of +15.1 ps at
+FF. In sign-off run 9 the block's worst setup slack, +33.8 ps at SS in
+``func``, lies in the add-compare-select of the second detector engine and
+does not pass an SRAM. Its worst hold slack, +14.2 ps at FF in both modes,
+is at the scan input of a write data register of posterior bank 1 and
+passes no SRAM either. The least hold slack of a path into an SRAM is
++16.7 ps at FF, at the write data of posterior bank 5's SRAM, and is an
+estimate. At the ports, the least hold slack is +14.4 ps at FF, on the
+sample inputs.
+
+.. list-table:: Worst slack (ps), sign-off run 9
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - ``func``
+     - SS
+     - +33.8
+     - +23.4
+   * - ``func``
+     - TT
+     - +149.5
+     - +20.5
+   * - ``func``
+     - FF
+     - +201.8
+     - +14.2
+   * - ``shift``
+     - SS
+     - +54.4
+     - +23.4
+   * - ``shift``
+     - TT
+     - +149.5
+     - +20.5
+   * - ``shift``
+     - FF
+     - +202.2
+     - +14.2
+
+Posterior banks
+---------------
+
+The table gives each posterior bank's worst read and write slack, its
+latency and its distance to the shifter, from the per-bank report on run 9
+(commit a7cd23e). The report times the routed layout with parasitics
+extracted from it, propagated clocks and the constraints of both modes, and
+takes the worse mode for every figure. ``func`` sets all of them. A read
+runs from the bank address register through the SRAM and the bank's read
+register to the lane input registers, and a write from the lane output
+registers through the inverse shifter and the bank's write register to the
+SRAM.
+
+Figures of paths that start or end at an SRAM rest on the typical-only SRAM
+models and are estimates. Every read hold figure in the table lies on such a
+path (the address into the SRAM), and so does the write hold figure of banks
+1 to 5 and 7 (the write data into the SRAM). The write hold figure of banks
+0 and 6 lies on the path from the lane output registers to the inverse
+shifter registers, which passes no SRAM.
+Every setup figure lies on a shifter stage, which passes no SRAM.
+
+.. list-table:: Posterior banks, per-bank report on run 9 (commit a7cd23e)
+   :header-rows: 1
+
+   * - bank
+     - read setup at SS (ps)
+     - read hold at FF (ps)
+     - write setup at SS (ps)
+     - write hold at FF (ps)
+     - latency, read and write (edges)
+     - read bus wire, longest and mean (um)
+     - write bus wire, longest and mean (um)
+     - read pins to lane inputs (um)
+     - write pins to inverse shifter (um)
+   * - 0
+     - +255.5
+     - +29.3
+     - +312.1
+     - +26.7
+     - 3/4, 4/3
+     - 429.8, 228.8
+     - 298.2, 155.6
+     - 38.5
+     - 116.5
+   * - 1
+     - +252.3
+     - +25.3
+     - +253.4
+     - +24.2
+     - 3/4, 4/3
+     - 484.9, 221.6
+     - 412.5, 206.0
+     - 23.8
+     - 143.2
+   * - 2
+     - +264.6
+     - +25.8
+     - +284.5
+     - +22.6
+     - 3/4, 4/3
+     - 483.0, 254.5
+     - 435.9, 261.4
+     - 50.5
+     - 169.9
+   * - 3
+     - +215.1
+     - +31.0
+     - +221.3
+     - +22.4
+     - 3/4, 4/3
+     - 515.9, 271.1
+     - 468.4, 294.9
+     - 77.2
+     - 196.6
+   * - 4
+     - +188.1
+     - +28.8
+     - +281.1
+     - +22.2
+     - 3/4, 4/3
+     - 445.0, 335.6
+     - 265.4, 197.3
+     - 207.0
+     - 159.5
+   * - 5
+     - +219.2
+     - +32.7
+     - +307.4
+     - +22.6
+     - 3/4, 4/3
+     - 489.7, 365.4
+     - 327.3, 241.3
+     - 233.7
+     - 186.3
+   * - 6
+     - +198.3
+     - +34.0
+     - +315.5
+     - +26.7
+     - 3/4, 4/3
+     - 521.6, 400.1
+     - 367.7, 255.2
+     - 260.4
+     - 213.0
+   * - 7
+     - +172.6
+     - +36.4
+     - +274.3
+     - +22.5
+     - 3/4, 4/3
+     - 508.8, 427.8
+     - 427.2, 285.7
+     - 287.2
+     - 239.7
+
+Latency is counted in clock edges for the even and the odd column, as the
+plan defines it, and is the same for all eight banks. A bus bit's wire is
+its routed length from the SRAM pins through its bank register to the
+shifter registers, with every branch of each net counted. The pin distance
+is the Manhattan distance from the centre of the SRAM's read-data (or
+write-data) pins to the centre of the lane input registers (or the inverse
+shifter registers). At the other corners the worst setup slack is +452.2 ps
+at FF and the worst hold slack +57.1 ps at SS. In ``shift`` the same paths
+have 4,111.0 ps more setup slack and the same hold slack.
+
+Open items
+----------
+
+The design is not signed off. These items stand open:
+
+* In sign-off run 7 the RTL comparison failed as a fault of the command,
+  because it numbers the bits of an array declared from index 3 from 0. The
+  detector's register exchange is declared from index 0 since run 8, with no
+  change of function. The routed netlist of run 8 is proved equal to the RTL
+  from reset, with ``scan_en`` low, by the project's equivalence job.
+* Three surviving mutants stand in ``signoff/pending``, each with the reason
+  that no case detects it.
+* The DRC deck ran on 286 of the die's 1,426 windows in sign-off run 7, and
+  the others were not run.
+* The abstract obstructs M9 and Pad over the whole L. A top that lands
+  supply vias on the block's M9 straps from above needs those obstructions
+  lifted over the straps.
+* The sign-off clock check, IR drop and the DRC deck were not part of
+  sign-off run 9. Their figures, marked sign-off run 7, describe the layout
+  of run 7 and are to be replaced by those of the release run.
