@@ -97,3 +97,26 @@ uncertainty of the specification. Before the clock tree, clocks are ideal.
      - 137,521
      - 21,175
      - :doc:`run07_mesh_signoff`
+   * - 8
+     - 0a88c9e
+     - detailed route, ECO, GDS, full sign-off run stopped after 25 checks
+     - +33.8 (sign-off)
+     - 0
+     - +9.0 (FF, sign-off, at an SRAM)
+     - not measured
+     - no router marker, DRC clean on 286 of 1,426 windows
+     - 143,983
+     - not measured
+     - :doc:`run08_closure`
+   * - 9
+     - a7cd23e
+     - detailed route, ECO, GDS, recorded sign-off checks, release run
+     - +33.8 (sign-off)
+     - 0
+     - +14.2 (FF, sign-off)
+     - not measured
+     - no router marker, DRC clean on three draws of 286 of
+       1,426 windows (about 497 distinct)
+     - 146,522
+     - 21,849
+     - :doc:`run08_closure`
