@@ -20,11 +20,10 @@ and netlist. Sign-off run 9 timed the routed layout of run 9 in both modes
 at SS, TT and FF, with extracted parasitics, 5% OCV and the specification's
 uncertainty. It also measured the power on the workload at TT and ran the
 testbench, and the port timing, the worst slacks, the ``shift`` figures,
-the power and the workload's cycle count below come from it. The sign-off
-clock check, IR drop and the DRC deck were not part of sign-off run 9. Their
-figures still come from sign-off run 7, the layout built at commit 60a735e,
-also with extracted parasitics, 5% OCV and the specification's uncertainty.
-Run 9 has the same outline, grid and function as run 7, and the same pins
+the power and the workload's cycle count below come from it. The clock
+check, the IR drop and the DRC deck come from the release run on the same
+layout, which signed the block off. Run 9 has the same outline, grid and
+function as run 7, and the same pins
 as run 8 (commit 0a88c9e). Its detector register exchange is declared from index 0. Its ECO
 stage repairs setup to 25 ps and hold to 15 ps, and while it repairs hold
 the SRAM clock pins carry 7 ps more hold uncertainty, because sign-off's
@@ -185,9 +184,9 @@ different insertion delay.
 
 The trees have 24,308 (``clk``) and 222 (``axi_clk``) register sinks in
 run 9. The plan bounds the difference of the mean arrivals at 44.5 ps, 5% of
-the ``clk`` period, at every corner. The sign-off clock check of run 7 gives
-a skew of 64.2 ps within ``clk``, 30.1 ps at the port registers, and a worst
-clock slew of 40.8 ps. The timing models carry each tree as
+the ``clk`` period, at every corner. The release run's clock check gives a
+skew of 48.9 ps within ``clk``, 23.9 ps at the port registers, and a worst
+clock slew of 40.1 ps. The timing models carry each tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on its clock pin,
 so a top-level tree can be balanced against the block.
 
@@ -530,19 +529,19 @@ modelled as a 16 um square pad that feeds the M9 straps of its rail beneath
 it at points 4 um apart, with no drop above the pad. Every SRAM is modelled
 at 3 mW while accessed.
 
-.. list-table:: Static IR drop at TT (0.7 V), sign-off run 7
+.. list-table:: Static IR drop at TT (0.7 V), release run of run 9
    :header-rows: 1
 
    * - figure
      - value
    * - static drop, VDD
-     - 1.84% (12.9 mV), at the ranker's SRAM
+     - 1.83% (12.8 mV), at the ranker's SRAM
    * - static drop, VSS
-     - 1.16% (8.1 mV), at the ranker's SRAM
+     - 1.37% (9.6 mV), at a clock buffer near the notch's lower edge
    * - share of the 3% limit left to the levels above, VDD
-     - 1.16% (8.1 mV)
+     - 1.17% (8.2 mV)
    * - share of the 3% limit left to the levels above, VSS
-     - 1.84% (12.9 mV)
+     - 1.63% (11.4 mV)
 
 The drops of the levels add, so the package, bumps and top grid together
 must stay within the shares above at the bump positions that the analysis
@@ -759,20 +758,13 @@ have 4,111.0 ps more setup slack and the same hold slack.
 Open items
 ----------
 
-The design is not signed off. These items stand open:
+The block is signed off by the release run of run 9. These items stand
+open:
 
-* In sign-off run 7 the RTL comparison failed as a fault of the command,
-  because it numbers the bits of an array declared from index 3 from 0. The
-  detector's register exchange is declared from index 0 since run 8, with no
-  change of function. The routed netlist of run 8 is proved equal to the RTL
-  from reset, with ``scan_en`` low, by the project's equivalence job.
 * Three surviving mutants stand in ``signoff/pending``, each with the reason
   that no case detects it.
-* The DRC deck ran on 286 of the die's 1,426 windows in sign-off run 7, and
-  the others were not run.
+* The DRC deck ran on three draws of 286 of the die's 1,426 windows (about
+  497 distinct windows), and the others were not run.
 * The abstract obstructs M9 and Pad over the whole L. A top that lands
   supply vias on the block's M9 straps from above needs those obstructions
   lifted over the straps.
-* The sign-off clock check, IR drop and the DRC deck were not part of
-  sign-off run 9. Their figures, marked sign-off run 7, describe the layout
-  of run 7 and are to be replaced by those of the release run.

@@ -4,7 +4,7 @@ Retry decoder 1.0 release notes
 Release 1.0 is the pinned-bit retry decoder as one flat, L-shaped hard macro
 on ASAP7 with 20 SRAM macros, at 1.125 GHz on ``clk`` and 562.5 MHz on
 ``axi_clk``. Its ``ID`` register reads 0x5244_0100. The release is built
-from commit (from the release run), and :doc:`integration` describes how the
+from commit aa56abd, whose layout is that of commit a7cd23e, and :doc:`integration` describes how the
 block is placed, clocked, reset, tested and supplied.
 
 Contents
@@ -88,13 +88,13 @@ Figures
    * - figure
      - value
    * - sign-off verdict
-     - (from the release run)
+     - SIGNOFF PASS, 30 checks passed, with ``--release``
    * - setup slack, ``func`` at SS
      - +33.8 ps, sign-off run 9
    * - hold slack, ``func`` at FF
      - +14.2 ps, sign-off run 9
    * - static IR drop, VDD and VSS
-     - (from the release run)
+     - 1.83% (12.8 mV) and 1.37% (9.6 mV), release run
    * - power on the workload, of which SRAMs
      - 119.7 mW, of which 76.1 mW (estimate), sign-off run 9
    * - routed cells
@@ -105,7 +105,7 @@ Figures
 Open items
 ----------
 
-Items that the release run leaves open stand in ``signoff/pending`` with
-their figures, and the README states whether the design is signed off.
-
-* (from the release run)
+The release run left nothing open. The project's own list in
+``signoff/pending`` holds the three surviving mutants with their reasons,
+and the README lists the weaknesses that remain (the drawing check's
+coverage of about a third of the die, and the typical-only SRAM views).

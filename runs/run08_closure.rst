@@ -186,9 +186,9 @@ Release run
 -----------
 
 The release run was made with ``make signoff SIGNOFF_ARGS=--release`` in a
-clean checkout of aa56abd, alone on the machine after the first attempt was
-stopped. When this record was written it had passed 26 checks with none
-failed, among them:
+clean checkout of aa56abd, whose layout equals that of a7cd23e (the same DEF
+and, with the GDS now written without time stamps, the same GDS as the
+working build), alone on the machine after the first attempt was stopped:
 
 .. code-block:: text
 
@@ -198,12 +198,19 @@ failed, among them:
    PASS  mutants      2 of 2 items passed
    PASS  drc          3 of 3 items passed
          note: the deck ran on 286 of the die's 1426 windows; --seed draws others
+         note: 277110 markers lie in 16 rules that stock blocks break too, and are not judged
    PASS  lvs          7 of 7 items passed
    PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS retry_decoder: 30 passed; not applicable: frozen, antenna, levels, faults
 
-and the IR and routing checks and the record comparison were still
-running. The IR check of run 8, on the same grid and macro placement, read
-1.83% (12.8 mV) on VDD and 1.37% (9.6 mV) on VSS.
+Static drop on the workload at TT is 1.83% (12.8 mV) on VDD, at the
+ranker's SRAM, and 1.37% (9.6 mV) on VSS. The clock check reads 48.9 ps of
+skew within ``clk``, 23.9 ps at the port registers and a worst clock slew of
+40.1 ps. Coverage is 99.86% of lines and 99.87% of branches.
 
 Drawing check
 -------------
