@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/settings.tcl
 set corners {slow fast}
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/summary.tcl
+source $::env(FLOW_DIR)/hold.tcl
 set started [clock seconds]
 read_db $results/placed.odb
 read_sdc $::env(SDC_FILE)
@@ -73,6 +74,12 @@ note_summary tree [format "SRAM clock pins %.1f to %.1f ps from the register mea
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 note_summary tree "cells [cell_count], tree [expr {[clock seconds] - $started}] s"
 
+write_db $results/tree.odb
+
+# scan order by leaf
+source $::env(FLOW_DIR)/scan_order.tcl
+note_summary tree "scan order: leaf changes $leaf_changes_before before, $leaf_changes_after after"
+
 # repair at both corners
 # The constraints hold scan_en at 0, so repairs would leave its buffer tree alone, but its slews must still meet
 # the library's limit. Its case analysis is lifted while the limits are repaired, and slews and loads keep a
@@ -82,8 +89,7 @@ set limit_margin 10
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
-set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin
+repair_hold 10
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -94,6 +100,6 @@ report_checks -path_delay min -corner fast -group_path_count 5 > $reports/cts_ho
 timing_summary cts
 lassign [buffer_tree [get_nets -of_objects [get_ports scan_en]]] buffers fanout
 note_summary cts "scan_en tree $buffers buffers, largest fanout $fanout"
-note_summary cts "cells [cell_count], runtime [expr {[clock seconds] - $started}] s"
+note_summary cts "cells [cell_count], area [format %.1f [cell_area]] um2, runtime [expr {[clock seconds] - $started}] s"
 
 write_db $results/cts.odb

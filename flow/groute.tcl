@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/settings.tcl
 set corners {slow fast}
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/summary.tcl
+source $::env(FLOW_DIR)/hold.tcl
 set started [clock seconds]
 read_db $results/cts.odb
 set ::clock_tree_built 1
@@ -32,8 +33,7 @@ set limit_margin 10
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
-set hold_margin 10
-repair_timing -hold -hold_margin $hold_margin
+repair_hold 10
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repaired.rpt
 check_placement
