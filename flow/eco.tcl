@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/settings.tcl
 set corners {slow fast}
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/summary.tcl
+source $::env(FLOW_DIR)/hold.tcl
 source $::env(FLOW_DIR)/notch.tcl
 set started [clock seconds]
 read_db $results/route.odb
@@ -62,42 +63,38 @@ foreach corner $corners {
 set_case_analysis 0 [get_ports scan_en]
 
 # repair round on the routed database
-# Fillers come out so repair cells find room. Nets whose cells moved or changed lose their wires at the end of
+# The round always runs, since it also gives spare slack back as smaller and slower cells. Fillers come out so
+# repair cells find room. Nets whose cells moved or changed lose their wires at the end of
 # the incremental global route, and the detailed router routes them again beside the standing wires.
-if {$misses || $limit_misses} {
-  remove_fillers
-  global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
-  set limit_margin 10
-  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $setup_margin
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin
-  set_case_analysis 0 [get_ports scan_en]
-  detailed_placement
-  global_route -end_incremental
-  lassign [split $signal_layers -] bottom_layer top_layer
-  set notch [block_notch]
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports/eco_drc.rpt {*}$route_options
-  restore_notch $notch
-  note_summary eco "router markers [marker_count $reports/eco_drc.rpt]"
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  global_connect
-  check_placement
-}
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+set limit_margin 10
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -recover_power 100 -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
+detailed_placement
+global_route -end_incremental
+lassign [split $signal_layers -] bottom_layer top_layer
+set notch [block_notch]
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $reports/eco_drc.rpt {*}$route_options
+restore_notch $notch
+note_summary eco "router markers [marker_count $reports/eco_drc.rpt]"
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
 set_clock_uncertainty -hold $hold_uncertainty $macro_clocks
 note_summary eco "corners and clocks under the margins: $misses, limit violations: $limit_misses"
 write_db $results/final.odb
 write_def $results/final.def
 
-if {$misses || $limit_misses} {
-  extract_parasitics -for_timing -ext_model_file $rules
-}
+extract_parasitics -for_timing -ext_model_file $rules
 timing_summary eco
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} > $reports/final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/final_hold.rpt
 set bare [bare_ports]
 note_summary eco "ports without a buffer of their own: [llength $bare] [lrange $bare 0 9]"
-note_summary eco "cells [cell_count], runtime [expr {[clock seconds] - $started}] s"
+note_summary eco "cells [cell_count], area [format %.1f [cell_area]] um2, runtime [expr {[clock seconds] - $started}] s"

@@ -136,3 +136,16 @@ proc bare_ports {} {
   }
   return $bare
 }
+
+# area of the standard cells, taps and fillers aside, in um2
+proc cell_area {} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]} {
+      incr area [expr {[$master getWidth] * [$master getHeight]}]
+    }
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  expr {double($area) / $dbu / $dbu}
+}
