@@ -5,15 +5,22 @@ CHECK_DEF ?= $(FLOW_OUT)/stitched.def
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-.PHONY: vt_mix checks_cases_tables
+.PHONY: vt_mix power_groups checks_cases_tables
 
 vt_mix:
 	python3 scripts/check_vt_mix.py --def $(CHECK_DEF)
+
+# sign-off's power of each instance, by group of cells
+POWER_REPORT ?= build/signoff/retry_decoder/power/instances.tsv
+power_groups:
+	python3 scripts/power_groups.py $(POWER_REPORT)
 
 # each check must fail on its bad input, with its own message
 checks_cases_tables:
 	python3 scripts/expect_failure.py --message "over the limit of 28%" -- \
 	  python3 scripts/check_vt_mix.py --def $(CHECK_CASES)/vt_mix_over.def
+	python3 scripts/expect_failure.py --message "no instance rows" -- \
+	  python3 scripts/power_groups.py $(CHECK_CASES)/power_instances_empty.tsv
 	python3 scripts/expect_failure.py --message "bank 5: read latency is at least 4 and 5 edges" -- \
 	  python3 scripts/check_bank_report.py $(CHECK_CASES)/bank_report_extra_stage.tsv
 	python3 scripts/expect_failure.py --message "bank 6: write latency is at least 5 and 4 edges" -- \
