@@ -16,24 +16,17 @@ if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/eco.tcl]}
   source $::env(FLOW_HOOKS)/eco.tcl
 }
 set reports $results/reports
-set rules $platform/rcx_patterns.rules
 
 # misses on extracted wires
-extract_parasitics -for_timing -ext_model_file $rules
-# Sign-off's own extraction has read setup at the slow corner from 8 ps worse to 9 ps better than here, and hold
-# at the fast corner up to 3 ps worse between registers. The block keeps 20 ps of setup and 10 ps of hold at
-# sign-off, since flat timing at the top reads hold inside it up to 6 ps worse, so ends under the margins are
-# repaired too.
+# The parasitics come from flow/extract.tcl, which extracts as sign-off does. The router's own extraction read
+# the clock trunks up to a tenth light and the SRAM clock pins up to 12 ps early, so it is not used here.
+foreach corner $corners {
+  read_spef -corner $corner $results/route.spef
+}
+# The block keeps 20 ps of setup and 10 ps of hold at sign-off, and flat timing at the top reads hold inside it
+# up to 6 ps worse, so ends under these larger margins are repaired too.
 set setup_margin 25
 set hold_margin 15
-
-# Sign-off read hold into an SRAM 4.7 ps worse than this session (9.0 against 13.7 ps, run 8), from its own
-# extraction of the macro's clock net, so while the ECO reads and repairs hold the SRAM clock pins carry 7 ps
-# more hold uncertainty.
-set macro_clocks [get_pins -of_objects [get_cells -quiet * -filter "ref_name =~ fakeram*"] \
-  -filter "direction == input && name == clk"]
-set hold_uncertainty 8
-set_clock_uncertainty -hold [expr {$hold_uncertainty + 7}] $macro_clocks
 set misses 0
 unset_case_analysis [get_ports scan_en]
 with_output_to_variable limits {
@@ -86,15 +79,11 @@ note_summary eco "router markers [marker_count $reports/eco_drc.rpt]"
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
-set_clock_uncertainty -hold $hold_uncertainty $macro_clocks
 note_summary eco "corners and clocks under the margins: $misses, limit violations: $limit_misses"
 write_db $results/final.odb
 write_def $results/final.def
 
-extract_parasitics -for_timing -ext_model_file $rules
-timing_summary eco
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} > $reports/final_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 > $reports/final_hold.rpt
+# The final timing follows in flow/eco_timing.tcl, on the extraction of final.def.
 set bare [bare_ports]
 note_summary eco "ports without a buffer of their own: [llength $bare] [lrange $bare 0 9]"
 note_summary eco "cells [cell_count], area [format %.1f [cell_area]] um2, runtime [expr {[clock seconds] - $started}] s"

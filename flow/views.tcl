@@ -23,11 +23,10 @@ proc mark_generated {path comment} {
 }
 
 # parasitics
-# The platform has one set of extraction rules, so every corner's SPEF holds the same wires. The shift session
-# reads the typical SPEF that the func session wrote.
+# The platform has one set of extraction rules, so every corner's SPEF is a copy of the extraction of final.def by
+# flow/extract.tcl, the one that the ECO stage timed. The shift session reads the typical copy.
 if {$mode eq "func"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $views/${design}_$corner.spef
+  file copy -force $results/final.spef $views/${design}_$corner.spef
 }
 read_spef -corner $corner $views/${design}_$corner.spef
 

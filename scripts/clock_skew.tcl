@@ -10,8 +10,8 @@ read_def $::env(TIMING_DEF)
 set block [ord::get_db_block]
 
 # parasitics
-# A given SPEF serves every corner, since the platform has one set of extraction rules. A routed layout without
-# one is extracted, and a placed one gets estimates from its placement.
+# A given SPEF serves every corner, since the platform has one set of extraction rules. A routed layout is read
+# from the SPEF of flow/extract.tcl, and a placed one gets estimates from its placement.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -21,18 +21,12 @@ foreach net [$block getNets] {
 }
 source $platform/setRC.tcl
 if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
-  read_spef $::env(TIMING_SPEF)
+  foreach corner $corners {
+    read_spef -corner $corner $::env(TIMING_SPEF)
+  }
   set parasitics "spef"
 } elseif {$routed} {
-  set options {}
-  if {[info exists ::env(EXTRACT_OPTIONS)]} {
-    set options $::env(EXTRACT_OPTIONS)
-  }
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$options
-  write_spef $::env(TIMING_WORK)/extracted.spef
-  read_spef $::env(TIMING_WORK)/extracted.spef
-  file delete $::env(TIMING_WORK)/extracted.spef
-  set parasitics "extracted"
+  error "$::env(TIMING_DEF) is routed: give its extraction by flow/extract.tcl as TIMING_SPEF"
 } else {
   estimate_parasitics -placement
   set parasitics "placement"

@@ -25,9 +25,8 @@ read_def $::env(TIMING_DEF)
 set block [ord::get_db_block]
 
 # parasitics
-# A placed layout gets estimates from its placement. A routed one is extracted, or read from a SPEF if given.
-# EXTRACT_OPTIONS can let the extraction go on past shorts and opens, which the routing check reports, so
-# that a layout that is still being repaired can be timed.
+# A placed layout gets estimates from its placement. A routed one is read from the SPEF of flow/extract.tcl,
+# which extracts as sign-off does, since the router's own extraction read the SRAM clock pins up to 12 ps early.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -37,18 +36,12 @@ foreach net [$block getNets] {
 }
 source $platform/setRC.tcl
 if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
-  read_spef $::env(TIMING_SPEF)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(TIMING_SPEF)
+  }
   set parasitics "spef"
 } elseif {$routed} {
-  set options {}
-  if {[info exists ::env(EXTRACT_OPTIONS)]} {
-    set options $::env(EXTRACT_OPTIONS)
-  }
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$options
-  write_spef $::env(TIMING_WORK)/extracted.spef
-  read_spef $::env(TIMING_WORK)/extracted.spef
-  file delete $::env(TIMING_WORK)/extracted.spef
-  set parasitics "extracted"
+  error "$::env(TIMING_DEF) is routed: give its extraction by flow/extract.tcl as TIMING_SPEF"
 } else {
   estimate_parasitics -placement
   set parasitics "placement"
@@ -66,4 +59,7 @@ foreach port {clk axi_clk} {
 read_sdc $::env(SDC_FILE)
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/timing.tcl]} {
+  source $::env(FLOW_HOOKS)/timing.tcl
 }

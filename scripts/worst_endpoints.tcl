@@ -43,6 +43,9 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/timing.tcl]} {
+  source $::env(FLOW_HOOKS)/timing.tcl
+}
 
 # The constraints ask for clock arrivals, after which the timer keeps each net's reduced model. Reading the
 # parasitics again brings the port loads into those models, as sign-off does.
