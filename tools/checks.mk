@@ -7,10 +7,11 @@ CHECK_NETLIST ?= $(FLOW_OUT)/stitched.v
 CHECK_CHAINS ?= $(FLOW_OUT)/scan_chains.rpt
 CHECK_SPEF ?=
 ROUTED_DEF ?= build/route/final.def
+ROUTED_SPEF ?= build/route/final.spef
 ROUTED_NETLIST ?= build/route/views/retry_decoder.v
-# The router's extraction stops at a short unless told otherwise, and the routing check already reports shorts.
+# A routed layout is timed on its extraction by flow/extract.tcl (CHECK_SPEF), a placed one on estimates.
 CHECK_TIMING_ENV := FLOW_DIR=flow FLOW_OUT=$(FLOW_OUT) TIMING_DEF=$(CHECK_DEF) TIMING_SPEF=$(CHECK_SPEF) \
-  SDC_FILE=constraints/func.sdc EXTRACT_OPTIONS=-allow_connection_faults
+  SDC_FILE=constraints/func.sdc FLOW_HOOKS=tools/hooks
 CHECK_LAYPNR := laypnr -threads $(CHECK_THREADS) -exit
 SCAN_SIMULATOR := poppy sim --top scan_shift_tb --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -f
 RESET_SIMULATOR := poppy sim --top reset_x_tb --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -f
@@ -30,10 +31,10 @@ reset_x: $(CHECK_MODELS)
 	python3 scripts/check_reset_x.py --models $(CHECK_MODELS) --simulator "$(RESET_SIMULATOR)" --out $(CHECKS_BUILD)/reset_x
 
 # The tables are written afresh on every call, since the layout under test can be a placed or a routed one.
-bank_report: $(CHECK_DEF)
+bank_report: $(CHECK_DEF) $(CHECK_SPEF)
 	@mkdir -p $(CHECKS_BUILD)/bank_report
 	for mode in func shift; do \
-	  $(CHECK_TIMING_ENV) SDC_FILE=constraints/$$mode.sdc TIMING_WORK=$(CHECKS_BUILD)/bank_report \
+	  $(CHECK_TIMING_ENV) SDC_FILE=constraints/$$mode.sdc \
 	    BANK_TSV=$(CHECKS_BUILD)/bank_report/bank_report_$$mode.tsv \
 	    $(CHECK_LAYPNR) scripts/bank_report.tcl > $(CHECKS_BUILD)/bank_report/bank_report_$$mode.log 2>&1 \
 	    || { tail -20 $(CHECKS_BUILD)/bank_report/bank_report_$$mode.log; exit 1; }; \
@@ -41,9 +42,9 @@ bank_report: $(CHECK_DEF)
 	python3 scripts/check_bank_report.py $(CHECKS_BUILD)/bank_report/bank_report_func.tsv \
 	  --shift $(CHECKS_BUILD)/bank_report/bank_report_shift.tsv --summary $(CHECKS_BUILD)/bank_report/bank_report.rpt
 
-clock_skew: $(CHECK_DEF)
+clock_skew: $(CHECK_DEF) $(CHECK_SPEF)
 	@mkdir -p $(CHECKS_BUILD)/clock_skew
-	$(CHECK_TIMING_ENV) TIMING_WORK=$(CHECKS_BUILD)/clock_skew SKEW_TSV=$(CHECKS_BUILD)/clock_skew/clock_skew.tsv \
+	$(CHECK_TIMING_ENV) SKEW_TSV=$(CHECKS_BUILD)/clock_skew/clock_skew.tsv \
 	  $(CHECK_LAYPNR) scripts/clock_skew.tcl > $(CHECKS_BUILD)/clock_skew/clock_skew.log 2>&1 \
 	  || { tail -20 $(CHECKS_BUILD)/clock_skew/clock_skew.log; exit 1; }
 	python3 scripts/check_clock_skew.py $(CHECKS_BUILD)/clock_skew/clock_skew.tsv \
@@ -72,7 +73,8 @@ checks_placed:
 
 checks_routed:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k vt_mix scan_shift bank_report clock_skew clock_gating scan_share \
-	  lef_check liberty_check CHECK_DEF=$(ROUTED_DEF) CHECK_NETLIST=$(ROUTED_NETLIST) CHECKS_BUILD=$(CHECKS_BUILD)/routed
+	  lef_check liberty_check CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) CHECK_NETLIST=$(ROUTED_NETLIST) \
+	  CHECKS_BUILD=$(CHECKS_BUILD)/routed
 
 # The ten worst endpoints, timed on the netlist and parasitics that sign-off read, one session per mode and
 # corner. SIGNOFF_TIMING= leaves out the comparison with sign-off's worst slack.
@@ -88,7 +90,7 @@ worst_endpoints:
 	@mkdir -p $(CHECKS_BUILD)/worst_endpoints
 	for mode in func shift; do \
 	  for corner in SS FF; do \
-	    FLOW_DIR=flow FLOW_OUT=$(FLOW_OUT) SDC_FILE=constraints/$$mode.sdc ENDPOINT_CORNER=$$corner \
+	    FLOW_DIR=flow FLOW_OUT=$(FLOW_OUT) FLOW_HOOKS=tools/hooks SDC_FILE=constraints/$$mode.sdc ENDPOINT_CORNER=$$corner \
 	      ENDPOINT_NETLIST=$(ENDPOINT_NETLIST) ENDPOINT_SPEF=$(ENDPOINT_PARASITICS)/$$corner.spef \
 	      LIBERTY_COPIES=$(LIBERTY_COPIES) ENDPOINT_OUT=$(CHECKS_BUILD)/worst_endpoints/$${mode}_$$corner \
 	      $(CHECK_LAYPNR) scripts/worst_endpoints.tcl > $(CHECKS_BUILD)/worst_endpoints/$${mode}_$$corner.log 2>&1 \

@@ -16,7 +16,7 @@ SIGNOFF_ROUTE_CONFIG ?= signoff/retry_decoder.toml
 cts: $(ROUTE_BUILD)/cts.odb
 groute: $(ROUTE_BUILD)/groute.odb
 droute: $(ROUTE_BUILD)/route.odb
-eco: $(ROUTE_BUILD)/final.def
+eco: $(ROUTE_BUILD)/final.def $(ROUTE_BUILD)/reports/final_hold.rpt
 gds: $(ROUTE_BUILD)/final.gds
 views: $(foreach corner,$(ROUTE_CORNERS),$(ROUTE_VIEWS)/$(DESIGN_TOP)_$(corner).lib $(ROUTE_VIEWS)/$(DESIGN_TOP)_$(corner).spef) \
   $(foreach kind,v lef,$(ROUTE_VIEWS)/$(DESIGN_TOP).$(kind)) $(foreach mode,func shift,$(ROUTE_VIEWS)/$(DESIGN_TOP)_$(mode).sdc)
@@ -42,9 +42,28 @@ $(eval $(call content_stamp,$(ROUTE_STAMPS)/droute.sha,$(ROUTE_BUILD)/groute.odb
 $(ROUTE_BUILD)/route.odb: $(ROUTE_STAMPS)/droute.sha
 	$(ROUTE_ENV) $(ROUTE_PNR) flow/droute.tcl > $(ROUTE_LOGS)/droute.log 2>&1 || { tail -20 $(ROUTE_LOGS)/droute.log; exit 1; }
 
-$(eval $(call content_stamp,$(ROUTE_STAMPS)/eco.sha,$(ROUTE_BUILD)/route.odb flow/eco.tcl flow/notch.tcl tools/hooks/eco.tcl))
+# Parasitics of a routed database come from OpenROAD's extraction, which sign-off runs too: laypnr's own read the
+# clock trunks up to a tenth light and the SRAM clock pins up to 12 ps early. One file serves every corner.
+ROUTE_EXTRACT := openroad -no_splash -threads $(ROUTE_THREADS) -exit
+$(ROUTE_BUILD)/route.def: $(ROUTE_BUILD)/route.odb ;
+
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/route_spef.sha,$(ROUTE_BUILD)/route.def flow/extract.tcl))
+$(ROUTE_BUILD)/route.spef: $(ROUTE_STAMPS)/route_spef.sha
+	$(ROUTE_ENV) EXTRACT_DEF=$(ROUTE_BUILD)/route.def EXTRACT_SPEF=$@ $(ROUTE_EXTRACT) flow/extract.tcl \
+	  > $(ROUTE_LOGS)/extract_route.log 2>&1 || { tail -20 $(ROUTE_LOGS)/extract_route.log; exit 1; }
+
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/eco.sha,$(ROUTE_BUILD)/route.odb $(ROUTE_BUILD)/route.spef flow/eco.tcl flow/notch.tcl tools/hooks/eco.tcl))
 $(ROUTE_BUILD)/final.def: $(ROUTE_STAMPS)/eco.sha
 	$(ROUTE_ENV) $(ROUTE_PNR) flow/eco.tcl > $(ROUTE_LOGS)/eco.log 2>&1 || { tail -20 $(ROUTE_LOGS)/eco.log; exit 1; }
+
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/final_spef.sha,$(ROUTE_BUILD)/final.def flow/extract.tcl))
+$(ROUTE_BUILD)/final.spef: $(ROUTE_STAMPS)/final_spef.sha
+	$(ROUTE_ENV) EXTRACT_DEF=$(ROUTE_BUILD)/final.def EXTRACT_SPEF=$@ $(ROUTE_EXTRACT) flow/extract.tcl \
+	  > $(ROUTE_LOGS)/extract_final.log 2>&1 || { tail -20 $(ROUTE_LOGS)/extract_final.log; exit 1; }
+
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/eco_timing.sha,$(ROUTE_BUILD)/final.def $(ROUTE_BUILD)/final.spef constraints/func.sdc flow/eco_timing.tcl tools/hooks/timing.tcl))
+$(ROUTE_BUILD)/reports/final_hold.rpt: $(ROUTE_STAMPS)/eco_timing.sha
+	$(ROUTE_ENV) $(ROUTE_PNR) flow/eco_timing.tcl > $(ROUTE_LOGS)/eco_timing.log 2>&1 || { tail -20 $(ROUTE_LOGS)/eco_timing.log; exit 1; }
 	@grep -E '^(droute|eco) ' $(ROUTE_BUILD)/summary.txt
 
 $(eval $(call content_stamp,$(ROUTE_STAMPS)/gds.sha,$(ROUTE_BUILD)/final.def scripts/merge_gds.py))
@@ -64,7 +83,7 @@ $(ROUTE_VIEWS)/views_shift.sdc: constraints/shift.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(eval $(call content_stamp,$(ROUTE_STAMPS)/views.sha,$(ROUTE_BUILD)/final.def constraints/func.sdc flow/views.tcl))
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/views.sha,$(ROUTE_BUILD)/final.def $(ROUTE_BUILD)/final.spef constraints/func.sdc flow/views.tcl))
 $(ROUTE_VIEWS)/$(DESIGN_TOP)_%.lib: $(ROUTE_STAMPS)/views.sha $(ROUTE_VIEWS)/views.sdc
 	$(ROUTE_ENV) VIEW_CORNER=$* VIEW_MODE=func VIEW_SDC=$(ROUTE_VIEWS)/views.sdc $(ROUTE_PNR) flow/views.tcl \
 	  > $(ROUTE_LOGS)/views_$*.log 2>&1 || { tail -20 $(ROUTE_LOGS)/views_$*.log; exit 1; }
