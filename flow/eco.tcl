@@ -23,10 +23,11 @@ set reports $results/reports
 foreach corner $corners {
   read_spef -corner $corner $results/route.spef
 }
-# The block keeps 20 ps of setup and 10 ps of hold at sign-off, and flat timing at the top reads hold inside it
-# up to 6 ps worse, so ends under these larger margins are repaired too.
+# The block keeps 20 ps of setup and 10 ps of hold at sign-off, since flat timing at the top reads hold inside
+# it up to 6 ps worse. This extraction equals sign-off's, but the cells that the round adds are judged on
+# estimated wires, which read their hold up to 2 ps better than once extracted, so hold is repaired to 12 ps.
 set setup_margin 25
-set hold_margin 15
+set hold_margin 12
 set misses 0
 unset_case_analysis [get_ports scan_en]
 with_output_to_variable limits {

@@ -18,3 +18,8 @@ set reports $results/reports
 timing_summary eco
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} > $reports/final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 > $reports/final_hold.rpt
+
+# shift paths too
+unset_case_analysis [get_ports scan_en]
+timing_summary scan
+set_case_analysis 0 [get_ports scan_en]
