@@ -11,24 +11,24 @@ enters. The decoded stream and AXI4-Lite leave on the bottom edge, and the
 scan ports are on the left edge. Ports and registers are specified in
 :doc:`interface` and the design in :doc:`plan`.
 
-Layout figures below name the run that produced them. Run 9 is the layout
-built at commit a7cd23e. Its pins and supply straps are read from the routed
+Layout figures below name the run that produced them. Run 10 is the layout
+of release 1.1, built at commit 9d4cb34 (the same layout at every later
+commit of the release). Its pins and supply straps are read from the routed
 DEF, its router markers and the flow's own timing from the flow's summary,
 and its clock figures from ``make clock_skew``. Its bank, scan, clock gating
 and timing-model figures come from the project's checks on the routed layout
-and netlist. Sign-off run 9 timed the routed layout of run 9 in both modes
-at SS, TT and FF, with extracted parasitics, 5% OCV and the specification's
-uncertainty. It also measured the power on the workload at TT and ran the
-testbench, and the port timing, the worst slacks, the ``shift`` figures,
-the power and the workload's cycle count below come from it. The clock
-check, the IR drop and the DRC deck come from the release run on the same
-layout, which signed the block off. Run 9 has the same outline, grid and
-function as run 7, and the same pins
-as run 8 (commit 0a88c9e). Its detector register exchange is declared from index 0. Its ECO
-stage repairs setup to 25 ps and hold to 15 ps, and while it repairs hold
-the SRAM clock pins carry 7 ps more hold uncertainty, because sign-off's
-extraction puts the SRAM clocks later than the flow's. The stage added 8,629
-cells (146,522 after it).
+and netlist. Sign-off's recorded checks on run 10 timed the routed layout in
+both modes at SS, TT and FF, with extracted parasitics, 5% OCV and the
+specification's uncertainty, measured the power on the workload at TT and
+ran the testbench; the port timing, the worst slacks, the ``shift``
+figures, the power and the workload's cycle count below come from them. The
+clock check, the IR drop and the DRC deck come from the release run on the
+same layout. Run 10 has the outline, grid, placement, pins and abstract of
+run 9 (release 1.0, commit a7cd23e). After the clock tree its scan chains are
+put in order of clock leaf, hold is repaired with the library's delay cells,
+and the ECO stage times the routed layout on an extraction that equals
+sign-off's and repairs setup to 25 ps and hold to 12 ps. It has 131,959
+cells (146,522 in run 9).
 
 Outline and abstract
 --------------------
@@ -140,13 +140,13 @@ present layout can take is given by the least setup and hold slack between
 the trees.
 
 Each tree is balanced inside the block. A chain of buffers at the
-``axi_clk`` pin (nine cells in run 9) delays the small AXI tree to the mean
+``axi_clk`` pin (nine cells in run 10) delays the small AXI tree to the mean
 arrival of the core tree. Insertion delay is the arrival at the register
 clock pins, taken midway between the early and late arrival under OCV. SRAM
 clock pins are not counted, since their clock pins end the tree at a
 different insertion delay.
 
-.. list-table:: Insertion delay (ps), ``make clock_skew`` on run 9
+.. list-table:: Insertion delay (ps), ``make clock_skew`` on run 10
    :header-rows: 1
 
    * - corner
@@ -158,60 +158,61 @@ different insertion delay.
      - ``axi_clk`` most
      - ``axi_clk`` mean less ``clk`` mean
    * - SS
-     - 297.3
-     - 314.6
-     - 347.3
-     - 316.2
-     - 317.8
-     - 319.2
-     - +3.2
+     - 306.1
+     - 321.6
+     - 350.0
+     - 317.1
+     - 318.9
+     - 320.7
+     - -2.8
    * - TT
-     - 225.5
-     - 239.1
-     - 263.8
-     - 234.4
-     - 235.7
-     - 237.0
-     - -3.5
+     - 230.1
+     - 246.4
+     - 273.5
+     - 235.0
+     - 236.4
+     - 238.1
+     - -10.0
    * - FF
-     - 182.0
-     - 197.0
-     - 223.8
-     - 185.7
-     - 187.2
-     - 188.4
-     - -9.8
+     - 187.1
+     - 204.5
+     - 232.9
+     - 186.6
+     - 187.9
+     - 189.3
+     - -16.6
 
 The trees have 24,308 (``clk``) and 222 (``axi_clk``) register sinks in
-run 9. The plan bounds the difference of the mean arrivals at 44.5 ps, 5% of
+run 10. The ``clk`` tree has six buffer levels above the clock gates and
+62.8 mm of wire. The plan bounds the difference of the mean arrivals at 44.5 ps, 5% of
 the ``clk`` period, at every corner. The release run's clock check gives a
 skew of 48.9 ps within ``clk``, 23.9 ps at the port registers, and a worst
 clock slew of 40.1 ps. The timing models carry each tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on its clock pin,
 so a top-level tree can be balanced against the block.
 
-.. list-table:: Phase error between the clock pins (ps), ``make clock_skew`` on run 9
+.. list-table:: Phase error between the clock pins (ps), ``make clock_skew`` on run 10
    :header-rows: 1
 
    * - corner
      - ``axi_clk`` later than ``clk``, at most
      - ``axi_clk`` earlier than ``clk``, at most
    * - SS
-     - 61.4
-     - 82.4
+     - 63.3
+     - 85.9
    * - TT
-     - 39.6
-     - 59.0
+     - 52.7
+     - 59.5
    * - FF
-     - 25.9
-     - 42.8
+     - 38.4
+     - 38.0
 
 Both limits come from hold paths (``clk`` to ``axi_clk`` for a late
 ``axi_clk``, ``axi_clk`` to ``clk`` for an early one), so the top must hold
-the two pins within 25.9 ps of each other at FF.
+the two pins within 38.0 ps of each other at FF.
 
 Clock gates drive 23,145 of the 24,513 registers and latches (94.42%) and
-the clock pins of all 20 SRAMs in run 9. Every ungated register belongs to a
+the clock pins of all 20 SRAMs in run 10. Every ungated register belongs to a
 group listed with its reason in ``scripts/ungated_registers.tsv``, and the
 clock gating check fails on any other.
 
@@ -233,7 +234,7 @@ slack is the margin that the outside has at each port. The timing models
 include the insertion delay in their arcs, so top-level timing with the
 models needs no separate clock latency for the block.
 
-.. list-table:: Port timing in ``func`` (ps), sign-off run 9
+.. list-table:: Port timing in ``func`` (ps), run 10, timed on sign-off's netlist, parasitics and libraries
    :header-rows: 1
 
    * - ports
@@ -245,59 +246,65 @@ models needs no separate clock latency for the block.
    * - ``smp_valid``, ``smp_data``, ``smp_last``
      - ``clk``
      - 310
-     - 389.9
-     - +162.1
-     - +14.4
+     - 461.4
+     - +90.6
+     - +11.2
    * - ``smp_ready``
      - ``clk``
      - 310
-     - 325.7
-     - +226.3
-     - +78.5
+     - 401.9
+     - +150.1
+     - +70.4
    * - ``dec_ready``
      - ``clk``
      - 445
-     - 374.8
-     - +42.2
-     - +25.3
+     - 372.2
+     - +44.8
+     - +16.7
    * - ``dec_valid``, ``dec_data``, ``dec_last``, ``dec_fail``
      - ``clk``
      - 445
-     - 264.8
-     - +152.2
-     - +52.7
+     - 340.8
+     - +76.2
+     - +39.8
    * - AXI4-Lite inputs
      - ``axi_clk``
      - 890
-     - 257.2
-     - +580.8
-     - +16.5
+     - 256.9
+     - +581.1
+     - +18.2
    * - AXI4-Lite outputs and ``irq``
      - ``axi_clk``
      - 890
-     - 203.7
-     - +634.3
-     - +52.4
+     - 207.6
+     - +630.4
+     - +43.3
    * - ``scan_in`` (idle in ``func``)
      - ``clk``
      - 445
-     - 302.6
-     - +114.4
-     - +17.9
+     - 242.7
+     - +174.3
+     - +15.5
    * - ``scan_out`` (idle in ``func``)
      - ``clk``
      - 445
-     - 271.0
-     - +146.0
-     - +46.5
+     - 354.0
+     - +63.0
+     - +21.7
    * - ``rst_n``, ``axi_rst_n`` to their first synchronizer stage
      - none
      - bound of 445 within the block
-     - 390.1
-     - +54.9
-     -
+     - 394.3
+     - +50.7
+     - -
 
-``dec_ready`` has the least margin of the data ports. The sample stream's
+The port figures come from ``scripts/worst_endpoints.tcl``'s session, which
+reads sign-off's netlist, parasitics and library copies and agrees with
+sign-off's worst slacks within 0.3 ps on run 10. The hold cells that keep
+the sample inputs' hold at FF lengthen their setup path at SS.
+
+``dec_ready`` has the least setup margin of the data ports, and the sample
+inputs the least hold margin. The sample stream's
 budget is the smallest, because the front end abuts the notch, and the
 decoded stream's allows for the buffer manager across the fabric. In
 ``shift`` every port has 1,000 ps on either side, a fifth of the 5 ns
@@ -411,15 +418,19 @@ reset alone and both together in mid-traffic (``tb/README.rst``).
 Scan and test
 -------------
 
-Every flop is a scan flop, stitched by location into eight chains. Chain *n*
-runs from ``scan_in[n]`` to ``scan_out[n]``. A lockup latch is placed
-wherever a chain passes from ``clk`` to ``axi_clk`` flops. It holds the
-shifted bit for half a cycle and is not counted as a flop. Run 9 has three
-(``scan_lockup_0`` to ``scan_lockup_2``, one in each of chains 0 to 2). The
+Every flop is a scan flop, stitched by location into eight chains after
+global placement. Once the clock tree is built, each chain keeps its flops
+and ends and is put in order of the clock leaf that drives its flops, so
+that most neighbours share a leaf (6,108 links between neighbours change leaf in
+run 10, against 17,723 in run 9). Chain *n* runs from ``scan_in[n]`` to
+``scan_out[n]``. A lockup latch is placed wherever a chain passes from
+``clk`` to ``axi_clk`` flops. It holds the shifted bit for half a cycle and
+is not counted as a flop. Run 10 has three (``scan_lockup_0`` to
+``scan_lockup_2``, one in each of chains 0 to 2). The
 scan flop has only an inverted output, so a chain with an odd number of
 flops delivers its pattern inverted.
 
-.. list-table:: Chains, run 9
+.. list-table:: Chains, run 10
    :header-rows: 1
 
    * - chain
@@ -450,15 +461,13 @@ flops delivers its pattern inverted.
      - 3,063
      - inverted
 
-All 24,510 flops of run 9 lie in the chains, and the scan shift simulation
-of the routed netlist of run 9 passed through all eight. ``scan_en`` high
+All 24,510 flops of run 10 lie in the chains, and the scan shift simulation
+of the routed netlist of run 10 passed through all eight. ``scan_en`` high
 makes every scan flop take its scan input and opens every clock gate. In the
 ``shift`` mode both clocks run at 5.0 ns (200 MHz) and in phase, and the
-tester's input and output budgets are 1,000 ps. Sign-off run 9 met ``shift``
-with +54.4 ps of setup at SS (the reset pin bound) and +14.2 ps of hold at
-FF (at the scan input of a write data register of posterior bank 1). In
-that run the least hold slack at the scan ports is +41.0 ps at SS and
-+17.9 ps at FF, and every setup slack at the scan ports exceeds 3.6 ns.
+tester's input and output budgets are 1,000 ps. Sign-off's checks on run 10
+met ``shift`` with +51.0 ps of setup at SS (the reset pin bound) and +11.0 ps
+of hold at FF (the sample inputs, which keep their ``func`` budget).
 Only ``func`` and ``shift`` are constrained, so capture cycles, which run
 with ``scan_en`` low, are timed only as ``func``. In operation ``scan_en``
 must be held low, and ``scan_in`` may be tied.
@@ -471,7 +480,7 @@ which are the block's supply pins. The M8 offset is set from the position
 of the ranker's SRAM, so that a VSS strap overlaps its bottom edge and a VDD
 strap lies along its top edge, and it moves whenever that SRAM moves.
 
-.. list-table:: Supply straps, run 9 (centres from the block's origin)
+.. list-table:: Supply straps, runs 9 and 10 (centres from the block's origin)
    :header-rows: 1
 
    * - layer
@@ -505,19 +514,26 @@ between the M9 columns and join the M1 and M2 rails and the SRAMs' M4
 supply pins to M8. The ranker's SRAM
 has M7 straps of its own, VSS and VDD alternating every 1.6 um.
 
-.. list-table:: Power on the workload at TT (0.7 V), sign-off run 9
+.. list-table:: Power on the workload at TT (0.7 V), sign-off's power check on run 10
    :header-rows: 1
 
    * - figure
      - value
    * - power on the workload
-     - 119.7 mW
-   * - of which SRAMs (estimate, typical-only SRAM models)
-     - 76.1 mW
-   * - of which clock network, registers and combinational logic
-     - 14.9, 13.1 and 15.6 mW
-   * - leakage, included in the figures above
-     - 2.9 mW
+     - 117.6 mW
+   * - of which the SRAM model's fixed 3 mW for each of the 20 SRAMs
+     - 60.0 mW
+   * - of which the SRAM views' switching and leakage (estimate)
+     - 13.5 and 2.6 mW
+   * - of which clock buffers and clock gates
+     - 9.6 and 5.2 mW
+   * - of which flip-flops, logic, and other buffers
+     - 12.8, 6.4 and 6.6 mW
+   * - of which hold cells and the standard cells' leakage
+     - 0.7 and 0.2 mW
+
+``make power_groups`` sums sign-off's power of each instance by these
+groups.
 
 The switching activity comes from a simulation without cell delays, so the
 power does not include glitches.
@@ -576,8 +592,8 @@ input driver. They propagate both clocks, and every port delay refers to the
 clock pin of one register of its tree (``-reference_pin``), which stands for
 the mean arrival of that tree.
 
-In run 9 the models' minimum periods at SS are 863.9 ps for ``clk`` and
-625.6 ps for ``axi_clk``. Their 956 arcs agree with flat timing of the
+In run 10 the models' minimum periods at SS are 863.9 ps for ``clk`` and
+674.1 ps for ``axi_clk``. Their 956 arcs agree with flat timing of the
 routed netlist within 2.0 ps at every corner (input slew 20 ps, load 5 fF,
 tolerance 5 ps), and the abstract has the same 255 pins as the layout. These
 ports have no arc: the two clock pins, ``scan_en`` (held low in ``func``),
@@ -587,18 +603,19 @@ ports have no arc: the two clock pins, ``scan_en`` (held low in ``func``),
 The SRAMs have typical views only, which serve every corner. The constraints
 derate SRAM cell delays by 1.10 late and 0.90 early and their setup checks
 by 1.10, on top of the 5% OCV, so every figure of a path through an SRAM is
-an estimate. The flow's own timing after the ECO stage of run 9 gives a
-worst setup slack of +25.1 ps at SS and a worst hold slack of +15.1 ps at
-FF. In sign-off run 9 the block's worst setup slack, +33.8 ps at SS in
-``func``, lies in the add-compare-select of the second detector engine and
-does not pass an SRAM. Its worst hold slack, +14.2 ps at FF in both modes,
-is at the scan input of a write data register of posterior bank 1 and
-passes no SRAM either. The least hold slack of a path into an SRAM is
-+16.7 ps at FF, at the write data of posterior bank 5's SRAM, and is an
-estimate. At the ports, the least hold slack is +14.4 ps at FF, on the
-sample inputs.
+an estimate. The flow's own timing after the ECO stage of run 10 gives a
+worst setup slack of +25.1 ps at SS and a worst hold slack of +13.0 ps at
+FF. In sign-off's checks on run 10 the block's worst setup slack, +25.3 ps at
+SS in ``func``, lies on the decoder's shifters (the write data of posterior
+bank 3 and the lane inputs, 12 to 20 cell stages) and does not pass an
+SRAM. Its worst hold slack, +11.0 ps at FF in both modes, is on the sample
+inputs (``smp_data[26]`` into ``u_sample_store.beat_data[26]``), whose
+capture registers sit behind clock gates and are clocked after the mean
+arrival that the budget counts from. The least hold slack of a path into
+an SRAM is +13.0 ps at FF, at the write data of a lane buffer, and is an
+estimate.
 
-.. list-table:: Worst slack (ps), sign-off run 9
+.. list-table:: Worst slack (ps), sign-off's checks on run 10
    :header-rows: 1
 
    * - mode
@@ -607,36 +624,36 @@ sample inputs.
      - hold
    * - ``func``
      - SS
-     - +33.8
-     - +23.4
+     - +25.3
+     - +22.9
    * - ``func``
      - TT
-     - +149.5
-     - +20.5
+     - +137.0
+     - +19.8
    * - ``func``
      - FF
-     - +201.8
-     - +14.2
+     - +189.9
+     - +11.0
    * - ``shift``
      - SS
-     - +54.4
-     - +23.4
+     - +51.0
+     - +22.9
    * - ``shift``
      - TT
-     - +149.5
-     - +20.5
+     - +144.7
+     - +19.8
    * - ``shift``
      - FF
-     - +202.2
-     - +14.2
+     - +197.4
+     - +11.0
 
 Posterior banks
 ---------------
 
 The table gives each posterior bank's worst read and write slack, its
-latency and its distance to the shifter, from the per-bank report on run 9
-(commit a7cd23e). The report times the routed layout with parasitics
-extracted from it, propagated clocks and the constraints of both modes, and
+latency and its distance to the shifter, from the per-bank report on run 10
+(commit 9d4cb34). The report times the routed layout with the parasitics of
+``flow/extract.tcl``, which equal sign-off's, propagated clocks and the constraints of both modes, and
 takes the worse mode for every figure. ``func`` sets all of them. A read
 runs from the bank address register through the SRAM and the bank's read
 register to the lane input registers, and a write from the lane output
@@ -645,13 +662,11 @@ SRAM.
 
 Figures of paths that start or end at an SRAM rest on the typical-only SRAM
 models and are estimates. Every read hold figure in the table lies on such a
-path (the address into the SRAM), and so does the write hold figure of banks
-1 to 5 and 7 (the write data into the SRAM). The write hold figure of banks
-0 and 6 lies on the path from the lane output registers to the inverse
-shifter registers, which passes no SRAM.
+path (the address into the SRAM), and so does every write hold figure (the
+write data into the SRAM).
 Every setup figure lies on a shifter stage, which passes no SRAM.
 
-.. list-table:: Posterior banks, per-bank report on run 9 (commit a7cd23e)
+.. list-table:: Posterior banks, per-bank report on run 10 (commit 9d4cb34)
    :header-rows: 1
 
    * - bank
@@ -665,83 +680,83 @@ Every setup figure lies on a shifter stage, which passes no SRAM.
      - read pins to lane inputs (um)
      - write pins to inverse shifter (um)
    * - 0
-     - +255.5
-     - +29.3
-     - +312.1
-     - +26.7
+     - +237.5
+     - +17.7
+     - +331.8
+     - +16.4
      - 3/4, 4/3
-     - 429.8, 228.8
-     - 298.2, 155.6
+     - 443.6, 238.1
+     - 312.1, 163.9
      - 38.5
      - 116.5
    * - 1
-     - +252.3
-     - +25.3
-     - +253.4
-     - +24.2
+     - +224.9
+     - +18.3
+     - +233.2
+     - +16.7
      - 3/4, 4/3
-     - 484.9, 221.6
-     - 412.5, 206.0
+     - 491.4, 226.4
+     - 387.9, 211.8
      - 23.8
      - 143.2
    * - 2
-     - +264.6
-     - +25.8
-     - +284.5
-     - +22.6
+     - +178.9
+     - +22.1
+     - +228.8
+     - +17.5
      - 3/4, 4/3
-     - 483.0, 254.5
-     - 435.9, 261.4
+     - 486.2, 253.9
+     - 419.5, 257.6
      - 50.5
      - 169.9
    * - 3
-     - +215.1
-     - +31.0
-     - +221.3
-     - +22.4
+     - +173.7
+     - +22.6
+     - +176.0
+     - +17.6
      - 3/4, 4/3
-     - 515.9, 271.1
-     - 468.4, 294.9
+     - 501.2, 274.5
+     - 494.5, 294.1
      - 77.2
      - 196.6
    * - 4
-     - +188.1
-     - +28.8
-     - +281.1
-     - +22.2
+     - +122.1
+     - +17.5
+     - +184.3
+     - +17.5
      - 3/4, 4/3
-     - 445.0, 335.6
-     - 265.4, 197.3
+     - 501.3, 367.9
+     - 257.7, 195.7
      - 207.0
      - 159.5
    * - 5
-     - +219.2
-     - +32.7
-     - +307.4
-     - +22.6
+     - +150.0
+     - +19.8
+     - +268.7
+     - +16.4
      - 3/4, 4/3
-     - 489.7, 365.4
-     - 327.3, 241.3
+     - 501.4, 383.7
+     - 324.7, 239.8
      - 233.7
      - 186.3
    * - 6
-     - +198.3
-     - +34.0
-     - +315.5
-     - +26.7
+     - +138.1
+     - +20.5
+     - +260.7
+     - +17.5
      - 3/4, 4/3
-     - 521.6, 400.1
-     - 367.7, 255.2
-     - 260.4
+     - 563.7, 403.1
+     - 399.2, 260.1
+     - 260.5
      - 213.0
    * - 7
-     - +172.6
-     - +36.4
-     - +274.3
-     - +22.5
+     - +97.4
+     - +21.9
+     - +201.6
+     - +17.1
      - 3/4, 4/3
-     - 508.8, 427.8
-     - 427.2, 285.7
+     - 511.3, 436.1
+     - 412.1, 289.0
      - 287.2
      - 239.7
 
@@ -751,16 +766,18 @@ its routed length from the SRAM pins through its bank register to the
 shifter registers, with every branch of each net counted. The pin distance
 is the Manhattan distance from the centre of the SRAM's read-data (or
 write-data) pins to the centre of the lane input registers (or the inverse
-shifter registers). At the other corners the worst setup slack is +452.2 ps
-at FF and the worst hold slack +57.1 ps at SS. In ``shift`` the same paths
+shifter registers). At the other corners the worst setup slack is +416.3 ps
+at FF and the worst hold slack +48.1 ps at SS. In ``shift`` the same paths
 have 4,111.0 ps more setup slack and the same hold slack.
 
 Open items
 ----------
 
-The block is signed off by the release run of run 9. These items stand
-open:
+Release 1.1 is the layout of run 10. These items stand open:
 
+* The routed cells (131,959), the cell area (20,338 um2) and the power set
+  by the design (57.58 mW) miss the targets of 1.1 (125,000 cells,
+  20,000 um2, 55.0 mW); ``signoff/pending`` gives what limits each.
 * Three surviving mutants stand in ``signoff/pending``, each with the reason
   that no case detects it.
 * The DRC deck ran on three draws of 286 of the die's 1,426 windows (about
