@@ -1,14 +1,158 @@
-Retry decoder 1.0 release notes
-===============================
+Retry decoder release notes
+===========================
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of release 1.0 with fewer cells and less power.
+The RTL, the outline, the placement, the pins and the LEF abstract are
+those of 1.0, and the ``ID`` register still reads 0x5244_0100. The routed
+netlist of 1.0 held 26,536 hold buffers, most of them on scan paths
+between flops that the chains, stitched before the clock tree, joined
+across clock leaves. Release 1.1 changes the layout flow only:
+
+* after the clock tree each scan chain is put in order of clock leaf, with
+  its flops, ends and lockup latch kept, and hold is repaired with scan_en
+  free before routing;
+* hold repair uses the library's delay cells;
+* the ECO stage times the routed layout on an extraction that equals
+  sign-off's, so the 7 ps of extra hold uncertainty at the SRAM clock pins
+  is gone and hold is repaired to 12 ps in place of 15, and the round gives
+  spare slack back by resizing;
+* the hand-off SPEF, the per-bank report and the clock skew check read the
+  same extraction.
+
+``runs/`` (run 10) gives the cause and the gain of each change.
+
+.. list-table:: Release 1.1 against 1.0
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (run 9)
+     - 1.1 (run 10)
+     - target of 1.1
+   * - routed cells
+     - 146,522
+     - 131,959
+     - at most 125,000 (missed)
+   * - hold cells
+     - 26,536 (2,134 um2)
+     - 11,317 (739 um2)
+     -
+   * - cell area
+     - 21,849 um2
+     - 20,338 um2
+     - at most 20,000 um2 (missed)
+   * - power set by the design (power on the workload less the 60 mW that
+       the 3 mW SRAM model adds for 20 macros)
+     - 59.67 mW
+     - 57.58 mW
+     - at most 55.0 mW (missed)
+   * - power on the workload
+     - 119.7 mW
+     - 117.6 mW
+     - at most 115.0 mW (missed)
+   * - setup slack, ``func`` at SS
+     - +33.8 ps
+     - +25.3 ps
+     - at least +20 ps
+   * - hold slack at FF, ``func`` and ``shift``
+     - +14.2 ps
+     - +11.0 ps
+     - at least +10 ps
+   * - SLVT share
+     - 6.29%
+     - 3.54%
+     - at most 28%
+   * - static IR drop, VDD and VSS
+     - 1.83% and 1.37%
+     - not measured at this commit
+     - at most 3%
+
+.. list-table:: Power by group (mW), sign-off's power check at TT on the workload
+   :header-rows: 1
+
+   * - group
+     - 1.0
+     - 1.1
+   * - clock buffers
+     - 9.67
+     - 9.63
+   * - clock gates
+     - 5.25
+     - 5.24
+   * - flip-flops
+     - 13.01
+     - 12.79
+   * - hold buffers
+     - 1.99
+     - 0.67
+   * - other buffers
+     - 6.70
+     - 6.55
+   * - logic
+     - 6.72
+     - 6.43
+   * - SRAM views (dynamic)
+     - 13.47
+     - 13.47
+   * - leakage (2.58 mW of it in the SRAM views)
+     - 2.86
+     - 2.79
+   * - total
+     - 59.67
+     - 57.58
+
+The cell, area and power targets are missed; the README and
+``signoff/pending`` give the best figures and what limits each.
+
+.. list-table:: Files of release 1.1 (run 10)
+   :header-rows: 1
+
+   * - file
+     - size (bytes)
+     - SHA-256
+   * - ``views/retry_decoder.lef`` (unchanged from 1.0)
+     - 168,032
+     - ``6c26258c80af4840f62eaafe7329a5cb2c8ae3109588758bd9ddd89edf42cb6a``
+   * - ``views/retry_decoder_slow.lib``
+     - 680,043
+     - ``707b0575a4543f62bf1b9d6dbc7e59685e7b4f0bbb712cf023a61bb517b7b54f``
+   * - ``views/retry_decoder_typical.lib``
+     - 675,526
+     - ``55c1ba381cc0e3d3154e4671b82a00d8a4355a501189cd25231ffc270c3855ec``
+   * - ``views/retry_decoder_fast.lib``
+     - 667,163
+     - ``49b2dda25a4a8a62f11d59d3e74ec79c6c9e6620d3ea96fcaec45190fb2a5d32``
+   * - ``views/retry_decoder_func.sdc``
+     - 97,367
+     - ``37eca14e97151c5984ad448cf14ec41b8b898e97de9ee4a0b0dfd0087132da61``
+   * - ``views/retry_decoder_shift.sdc``
+     - 97,616
+     - ``fab1a7e8d9e19fa178535d2f59c81e55838c3b85a6c280b958eda0c7930a3751``
+   * - ``build/route/final.gds``
+     - 309,476,306
+     - ``73bd36e2cc1d41a31ec3d374c824ac7d993796598cd7291254aac204ba88875f``
+   * - ``build/route/views/retry_decoder.v``
+     - 31,495,160
+     - ``63cc0b308097986e3d08a69a8f3912e503411408c9acccb1e49ffa06eac4ceca``
+   * - ``build/route/views/retry_decoder_*.spef`` (one extraction, the same
+       file at SS, TT and FF)
+     - 297,565,367
+     - ``2694e86463c86bdca6559ff7e8faf2b3b7fb47c8a429d63223725fe1ef9e9064``
+
+The timing models and the constraints changed with the layout (the mean
+clock arrival that the port budgets count from now falls at other
+registers); the abstract did not.
+
+Release 1.0
+-----------
 
 Release 1.0 is the pinned-bit retry decoder as one flat, L-shaped hard macro
 on ASAP7 with 20 SRAM macros, at 1.125 GHz on ``clk`` and 562.5 MHz on
 ``axi_clk``. Its ``ID`` register reads 0x5244_0100. The release is built
 from commit aa56abd, whose layout is that of commit a7cd23e, and :doc:`integration` describes how the
 block is placed, clocked, reset, tested and supplied.
-
-Contents
---------
 
 The abstract, the timing models and the constraints are kept under
 ``views/``. They are copies of the files that ``make route`` writes to
@@ -79,9 +223,6 @@ committed views.
 The SRAM views of the PDK are typical only, so every timing figure of a path
 through an SRAM, in the models as in sign-off, is an estimate.
 
-Figures
--------
-
 .. list-table::
    :header-rows: 1
 
@@ -101,9 +242,6 @@ Figures
      - 146,522, of which 9,223 SLVT (6.29%), run 9 at commit a7cd23e
    * - outline
      - 452.79 x 301.86 um, notch 181.116 x 150.93 um
-
-Open items
-----------
 
 The release run left nothing open. The project's own list in
 ``signoff/pending`` holds the three surviving mutants with their reasons,

@@ -120,3 +120,15 @@ uncertainty of the specification. Before the clock tree, clocks are ideal.
      - 146,522
      - 21,849
      - :doc:`run08_closure`
+   * - 10
+     - 9d4cb34
+     - scan order by leaf, delay cells, ECO on sign-off's extraction;
+       recorded sign-off checks, release run of 1.1
+     - +25.3 (sign-off)
+     - 0
+     - +11.0 (FF, sign-off)
+     - 2,294 regions after repair at global route
+     - no router marker, DRC clean on the draw of seed 1 (286 of 1,426 windows)
+     - 131,959
+     - 20,338
+     - :doc:`run10_recovery`
