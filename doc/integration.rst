@@ -780,8 +780,8 @@ Release 1.1 is the layout of run 10. These items stand open:
   20,000 um2, 55.0 mW); ``signoff/pending`` gives what limits each.
 * Three surviving mutants stand in ``signoff/pending``, each with the reason
   that no case detects it.
-* The DRC deck ran on three draws of 286 of the die's 1,426 windows (about
-  497 distinct windows), and the others were not run.
+* The DRC deck ran on two draws of 286 of the die's 1,426 windows on run 10
+  (411 distinct windows), and the others were not run.
 * The abstract obstructs M9 and Pad over the whole L. A top that lands
   supply vias on the block's M9 straps from above needs those obstructions
   lifted over the straps.

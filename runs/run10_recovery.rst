@@ -342,12 +342,19 @@ the routed netlist equal to the RTL (``make eqcheck_routed``).
 Release run
 -----------
 
-The release run was started from a clean checkout of commit 4f89e6b; its checkout was brought to bffc8ad, which adds only the record and documents, before its record check. Its verdict is not recorded at this commit.
+The release run was started from a clean checkout of commit 4f89e6b; its checkout was brought to bffc8ad, which adds only the record and documents, before its record check. Of its checks, 16 of its checks had passed when this commit was made (rebuilt, lock, size, design, structure, bench, coverage, equiv, placement, gatesim, crossings, mutants, rtl, drc, lvs, grid); slack, power, IR drop, routing, clocks and the rest, and so its verdict, were still running and are not recorded here:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 4386 s
+   PASS  drc          3 of 3 items passed, 4858 s
+   PASS  lvs          7 of 7 items passed, 5271 s
+   PASS  grid         7 of 7 items passed, 5634 s
 
 Drawing check
 -------------
 
-Seed 1 ran on the layout of run 10 with its own output folder: no marker outside the stock rules on 286 windows (285 distinct by their centres), 266,715 markers in the 16 rules that stock blocks break too. The default draw runs in the release run, and seed 2 was stopped to leave memory to the release run.
+Seed 1 ran on the layout of run 10 with its own output folder: no marker outside the stock rules on 286 windows (285 distinct by their centres), 266,715 markers in the 16 rules that stock blocks break too. The default draw of the release run found none either on its 286 windows (272,915 markers in the stock rules). Reading each window's place from its clip, the two draws cover 411 distinct windows (29% of the die). Seed 2 was stopped to leave memory to the release run, and seed 3 was not run.
 
 The cell, area and power targets are missed and listed in
 ``signoff/pending``; every target kept from 1.0 that these checks measure

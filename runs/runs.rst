@@ -128,7 +128,7 @@ uncertainty of the specification. Before the clock tree, clocks are ideal.
      - 0
      - +11.0 (FF, sign-off)
      - 2,294 regions after repair at global route
-     - no router marker, DRC clean on the draw of seed 1 (286 of 1,426 windows)
+     - no router marker, DRC clean on the default draw and seed 1 (411 of 1,426 windows), LVS clean
      - 131,959
      - 20,338
      - :doc:`run10_recovery`
