@@ -47,6 +47,18 @@ module control_registers (
 
   localparam logic [31:0] BLOCK_ID = 32'h5244_0100;
 
+  // ID[7:0] is the metal revision. Each bit is read from its own tie cell, kept by synthesis and the layout,
+  // which the layout places beside a spare tie of the other value: a metal-only change sets any value by moving
+  // a bit's net from one tie to the other. The base layers give BLOCK_ID[7:0].
+  logic [7:0] metal_revision;
+  for (genvar i = 0; i < 8; i++) begin : g_revision
+    if (BLOCK_ID[i]) begin : g_high
+      (* dont_touch = "true" *) TIEHIx1_ASAP7_75t_L u_tie (.H(metal_revision[i]));
+    end else begin : g_low
+      (* dont_touch = "true" *) TIELOx1_ASAP7_75t_L u_tie (.L(metal_revision[i]));
+    end
+  end
+
   localparam logic [9:0] WORD_ID = 10'h000;
   localparam logic [9:0] WORD_CONFIG = 10'h001;
   localparam logic [9:0] WORD_TARGET0 = 10'h002;
@@ -336,7 +348,7 @@ module control_registers (
       response_read_data = {10'd0, rank_entry};
     end else begin
       case (word)
-        WORD_ID:            response_read_data = BLOCK_ID;
+        WORD_ID:            response_read_data = {BLOCK_ID[31:8], metal_revision};
         WORD_CONFIG:        response_read_data = {16'd0, config_value};
         WORD_TARGET0:       response_read_data = target0_value;
         WORD_TARGET1:       response_read_data = target1_value;
