@@ -7,7 +7,6 @@ source $::env(FLOW_DIR)/notch.tcl
 set started [clock seconds]
 read_db $results/route.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -20,12 +19,20 @@ set reports $results/reports
 # misses on extracted wires
 # The parasitics come from flow/extract.tcl, which extracts as sign-off does. The router's own extraction read
 # the clock trunks up to a tenth light and the SRAM clock pins up to 12 ps early, so it is not used here.
+# The constraints follow the parasitics, since the port budgets refer to a register that is chosen by its clock
+# arrival when they are read. Both corners are loaded for the repair, so that register can still differ from
+# sign-off's, which times a corner at a time: the sample inputs' hold then reads up to 2 ps better here than
+# there, within the hold margin. The final timing in flow/eco_timing.tcl takes a corner a session.
+foreach corner $corners {
+  read_spef -corner $corner $results/route.spef
+}
+read_sdc $::env(SDC_FILE)
 foreach corner $corners {
   read_spef -corner $corner $results/route.spef
 }
 # The block keeps 20 ps of setup and 10 ps of hold at sign-off, since flat timing at the top reads hold inside
-# it up to 6 ps worse. This extraction equals sign-off's, but the cells that the round adds are judged on
-# estimated wires, which read their hold up to 2 ps better than once extracted, so hold is repaired to 12 ps.
+# it up to 6 ps worse. The cells that the round adds are judged on estimated wires, and the port budgets on a
+# register of both corners, so hold is repaired to 12 ps.
 set setup_margin 25
 set hold_margin 12
 set misses 0

@@ -1,23 +1,31 @@
 source $::env(FLOW_DIR)/settings.tcl
-set corners {slow fast}
+set corners [list $::env(TIMING_CORNER)]
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/summary.tcl
 read_db $results/final.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/timing.tcl]} {
   source $::env(FLOW_HOOKS)/timing.tcl
 }
-foreach corner $corners {
-  read_spef -corner $corner $results/final.spef
-}
+
+# One corner a session, and the parasitics ahead of the constraints, as sign-off times. The port budgets refer
+# to the register whose clock arrival lies nearest the mean, and that register is chosen when the constraints
+# are read: with both corners loaded it was another one, and the sample inputs' hold read 12.9 ps at the fast
+# corner where sign-off read 11.0 (run 10). The second read brings the port loads into the reduced models.
+read_spef $results/final.spef
+read_sdc $::env(SDC_FILE)
+read_spef $results/final.spef
 set reports $results/reports
+set corner [lindex $corners 0]
 
 # final timing of the ECO stage
 timing_summary eco
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} > $reports/final_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 > $reports/final_hold.rpt
+if {$corner eq "slow"} {
+  report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/final_setup.rpt
+} else {
+  report_checks -path_delay min -group_path_count 5 > $reports/final_hold.rpt
+}
 
 # shift paths too
 unset_case_analysis [get_ports scan_en]
