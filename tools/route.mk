@@ -63,7 +63,10 @@ $(ROUTE_BUILD)/final.spef: $(ROUTE_STAMPS)/final_spef.sha
 
 $(eval $(call content_stamp,$(ROUTE_STAMPS)/eco_timing.sha,$(ROUTE_BUILD)/final.def $(ROUTE_BUILD)/final.spef constraints/func.sdc flow/eco_timing.tcl tools/hooks/timing.tcl))
 $(ROUTE_BUILD)/reports/final_hold.rpt: $(ROUTE_STAMPS)/eco_timing.sha
-	$(ROUTE_ENV) $(ROUTE_PNR) flow/eco_timing.tcl > $(ROUTE_LOGS)/eco_timing.log 2>&1 || { tail -20 $(ROUTE_LOGS)/eco_timing.log; exit 1; }
+	for corner in slow fast; do \
+	  $(ROUTE_ENV) TIMING_CORNER=$$corner $(ROUTE_PNR) flow/eco_timing.tcl > $(ROUTE_LOGS)/eco_timing_$$corner.log 2>&1 \
+	    || { tail -20 $(ROUTE_LOGS)/eco_timing_$$corner.log; exit 1; }; \
+	done
 	@grep -E '^(droute|eco) ' $(ROUTE_BUILD)/summary.txt
 
 $(eval $(call content_stamp,$(ROUTE_STAMPS)/gds.sha,$(ROUTE_BUILD)/final.def scripts/merge_gds.py))
