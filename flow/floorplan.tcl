@@ -3,9 +3,23 @@ source $::env(FLOW_DIR)/load.tcl
 read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+
+# metal revision ties
+# The netlist carries no attributes, so the kept ties of ID[7:0] are marked again here. Without it the first
+# repair merged five of the eight into neighbouring ties of the same value.
+set revision_ties 0
+foreach inst [$block getInsts] {
+  if {[string match {u_control_registers.g_revision*.u_tie} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr revision_ties
+  }
+}
+if {$revision_ties != 8} {
+  error "found $revision_ties metal revision ties, expected 8"
+}
 
 # outline
-set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
 set macro_area 0.0
