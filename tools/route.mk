@@ -157,3 +157,104 @@ liberty_check: $(foreach corner,$(ROUTE_CORNERS),$(MODEL_CHECK)/$(corner).tsv)
 	  python3 scripts/check_liberty_model.py --liberty $(ROUTE_VIEWS)/$(DESIGN_TOP)_$$corner.lib \
 	    --flat $(MODEL_CHECK)/$$corner.tsv || status=1; \
 	done; exit $$status
+
+# metal-only change of a routed layout: PATCH applied to PATCH_BASE/final.odb, which is never rebuilt here, and
+# the result with its GDS, extraction and views in a folder of its own
+PATCH ?= eco/revision_01.patch
+PATCH_BASE ?= $(ROUTE_BUILD)
+PATCH_BUILD ?= build/route_patch/$(basename $(notdir $(PATCH)))
+PATCH_LOGS := $(PATCH_BUILD)/logs
+PATCH_VIEWS := $(PATCH_BUILD)/views
+PATCH_STAMPS := $(PATCH_BUILD)/stamps
+PATCH_ENV := FLOW_DIR=flow FLOW_OUT=$(PATCH_BUILD) FLOW_HOOKS=tools/hooks THREADS=$(ROUTE_THREADS) SDC_FILE=constraints/func.sdc
+PATCH_CASES := $(sort $(wildcard tests/cases/metal_change/*.patch))
+
+.PHONY: metal_change metal_change_cases metal_change_sim metal_change_frozen
+
+metal_change: $(PATCH_BUILD)/final.gds \
+  $(foreach corner,$(ROUTE_CORNERS),$(PATCH_VIEWS)/$(DESIGN_TOP)_$(corner).lib $(PATCH_VIEWS)/$(DESIGN_TOP)_$(corner).spef) \
+  $(foreach kind,v lef,$(PATCH_VIEWS)/$(DESIGN_TOP).$(kind)) $(foreach mode,func shift,$(PATCH_VIEWS)/$(DESIGN_TOP)_$(mode).sdc)
+	@cat $(PATCH_BUILD)/metal_change.rpt
+
+$(eval $(call content_stamp,$(PATCH_STAMPS)/change.sha,$(PATCH_BASE)/final.odb $(PATCH) flow/metal_change.tcl flow/notch.tcl tools/hooks/metal_change.tcl))
+$(PATCH_BUILD)/final.def: $(PATCH_STAMPS)/change.sha
+	@mkdir -p $(PATCH_LOGS)
+	rm -f $@ $(PATCH_BUILD)/final.odb
+	$(PATCH_ENV) PATCH_BASE_ODB=$(PATCH_BASE)/final.odb PATCH_FILE=$(PATCH) $(ROUTE_PNR) flow/metal_change.tcl \
+	  > $(PATCH_LOGS)/metal_change.log 2>&1 || { tail -20 $(PATCH_LOGS)/metal_change.log; rm -f $@; exit 1; }
+$(PATCH_BUILD)/final.odb: $(PATCH_BUILD)/final.def ;
+
+$(eval $(call content_stamp,$(PATCH_STAMPS)/spef.sha,$(PATCH_BUILD)/final.def flow/extract.tcl))
+$(PATCH_BUILD)/final.spef: $(PATCH_STAMPS)/spef.sha
+	$(PATCH_ENV) EXTRACT_DEF=$(PATCH_BUILD)/final.def EXTRACT_SPEF=$@ $(ROUTE_EXTRACT) flow/extract.tcl \
+	  > $(PATCH_LOGS)/extract.log 2>&1 || { tail -20 $(PATCH_LOGS)/extract.log; exit 1; }
+
+$(eval $(call content_stamp,$(PATCH_STAMPS)/gds.sha,$(PATCH_BUILD)/final.def scripts/merge_gds.py))
+$(PATCH_BUILD)/final.gds: $(PATCH_STAMPS)/gds.sha
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(PATCH_BUILD)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(ROUTE_LEFS),--lef $(lef)) $(foreach gds,$(ROUTE_CELL_GDS),--gds $(gds)) \
+	  --black-box '^fakeram' --top $(DESIGN_TOP) --out $@ > $(PATCH_LOGS)/gds.log 2>&1 || { tail -20 $(PATCH_LOGS)/gds.log; exit 1; }
+	@tail -1 $(PATCH_LOGS)/gds.log
+
+$(PATCH_VIEWS)/views.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(PATCH_VIEWS)/views_shift.sdc: constraints/shift.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(eval $(call content_stamp,$(PATCH_STAMPS)/views.sha,$(PATCH_BUILD)/final.def $(PATCH_BUILD)/final.spef constraints/func.sdc flow/views.tcl))
+$(PATCH_VIEWS)/$(DESIGN_TOP)_%.lib: $(PATCH_STAMPS)/views.sha $(PATCH_VIEWS)/views.sdc
+	$(PATCH_ENV) VIEW_CORNER=$* VIEW_MODE=func VIEW_SDC=$(PATCH_VIEWS)/views.sdc $(ROUTE_PNR) flow/views.tcl \
+	  > $(PATCH_LOGS)/views_$*.log 2>&1 || { tail -20 $(PATCH_LOGS)/views_$*.log; exit 1; }
+
+$(PATCH_VIEWS)/$(DESIGN_TOP).v $(PATCH_VIEWS)/$(DESIGN_TOP).lef $(PATCH_VIEWS)/$(DESIGN_TOP)_func.sdc: $(PATCH_VIEWS)/$(DESIGN_TOP)_typical.lib ;
+$(PATCH_VIEWS)/$(DESIGN_TOP)_%.spef: $(PATCH_VIEWS)/$(DESIGN_TOP)_%.lib ;
+
+$(PATCH_VIEWS)/$(DESIGN_TOP)_shift.sdc: $(PATCH_VIEWS)/$(DESIGN_TOP)_typical.lib $(PATCH_VIEWS)/views_shift.sdc flow/views.tcl
+	$(PATCH_ENV) VIEW_CORNER=typical VIEW_MODE=shift VIEW_SDC=$(PATCH_VIEWS)/views_shift.sdc $(ROUTE_PNR) flow/views.tcl \
+	  > $(PATCH_LOGS)/views_shift.log 2>&1 || { tail -20 $(PATCH_LOGS)/views_shift.log; exit 1; }
+
+# every bad patch must be refused with its message before anything is changed
+metal_change_cases:
+	@mkdir -p build/route_patch/cases
+	status=0; for case in $(PATCH_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  message=$$(sed -n 's/^# refused: //p' $$case); \
+	  test -n "$$message" || { echo "FAIL $$case has no '# refused:' line"; status=1; continue; }; \
+	  python3 scripts/expect_failure.py --message "$$message" -- env FLOW_DIR=flow FLOW_OUT=build/route_patch/cases/$$name \
+	    FLOW_HOOKS=tools/hooks SDC_FILE=constraints/func.sdc PATCH_BASE_ODB=$(PATCH_BASE)/final.odb PATCH_FILE=$$case \
+	    $(ROUTE_PNR) flow/metal_change.tcl || status=1; \
+	done; exit $$status
+
+# the ID register read from the patched and the base netlist, with the kit's cell models, of which the kit has
+# only the RVT flavour: its copies under the LVT and SLVT names serve the netlist
+PATCH_SIM := $(PATCH_BUILD)/sim
+PATCH_ID ?= 52440101
+BASE_ID ?= 52440100
+ID_SIMULATOR := poppy sim --top id_read_tb --seed 1 --threads $(ROUTE_THREADS) --build-threads $(ROUTE_THREADS) -nospecify
+
+KIT_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+$(PATCH_SIM)/cells.v: $(KIT_MODELS)
+	@test -n "$(KIT_MODELS)" || { echo "no RVT cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(@D)
+	for flavour in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(KIT_MODELS) || exit 1; done > $@
+
+# The base netlist is only read here, so that no stage of the base layout is started from this target.
+ID_SIM_MODELS = $(PATCH_SIM)/cells.v $(sort $(wildcard sim/*.v))
+metal_change_sim: $(PATCH_SIM)/cells.v $(PATCH_VIEWS)/$(DESIGN_TOP).v tests/id_read_tb.sv
+	test -f $(PATCH_BASE)/views/$(DESIGN_TOP).v
+	printf '%s\n' $(ID_SIM_MODELS) $(PATCH_VIEWS)/$(DESIGN_TOP).v tests/id_read_tb.sv > $(PATCH_SIM)/patched.f
+	printf '%s\n' $(ID_SIM_MODELS) $(PATCH_BASE)/views/$(DESIGN_TOP).v tests/id_read_tb.sv > $(PATCH_SIM)/base.f
+	$(ID_SIMULATOR) -f $(PATCH_SIM)/patched.f +id=$(PATCH_ID) > $(PATCH_SIM)/patched.log 2>&1 || { tail -5 $(PATCH_SIM)/patched.log; exit 1; }
+	@tail -1 $(PATCH_SIM)/patched.log
+	python3 scripts/expect_failure.py --message "ID read 0x$(BASE_ID), expected 0x$(PATCH_ID)" -- \
+	  $(ID_SIMULATOR) -f $(PATCH_SIM)/base.f +id=$(PATCH_ID)
+	$(ID_SIMULATOR) -f $(PATCH_SIM)/base.f +id=$(BASE_ID) > $(PATCH_SIM)/base.log 2>&1 || { tail -5 $(PATCH_SIM)/base.log; exit 1; }
+	@tail -1 $(PATCH_SIM)/base.log
+
+# the base layers, pins and outline of the patched layout against its base
+metal_change_frozen: $(PATCH_BUILD)/final.gds
+	signoff run signoff/retry_decoder_patch.toml -D route=$(PATCH_BUILD) --only frozen -j 4 \
+	  --out build/signoff/$(notdir $(PATCH_BUILD))_frozen
