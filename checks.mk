@@ -5,10 +5,14 @@ CHECK_DEF ?= $(FLOW_OUT)/stitched.def
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-.PHONY: vt_mix power_groups checks_cases_tables
+.PHONY: vt_mix spares power_groups checks_cases_tables
 
 vt_mix:
 	python3 scripts/check_vt_mix.py --def $(CHECK_DEF)
+
+# spare groups of the routed layout
+spares:
+	python3 scripts/check_spares.py --def $(ROUTED_DEF) $(foreach lef,$(ROUTE_LEFS),--lef $(lef))
 
 # sign-off's power of each instance, by group of cells
 POWER_REPORT ?= build/signoff/retry_decoder/power/instances.tsv
@@ -19,6 +23,21 @@ power_groups:
 checks_cases_tables:
 	python3 scripts/expect_failure.py --message "over the limit of 28%" -- \
 	  python3 scripts/check_vt_mix.py --def $(CHECK_CASES)/vt_mix_over.def
+	python3 scripts/expect_failure.py --message "SLVT share 30.00% is over the limit" -- \
+	  python3 scripts/check_vt_mix.py --def $(CHECK_CASES)/vt_mix_spares.def
+	python3 scripts/expect_failure.py --message "until a metal change uses them: LVT 4 SLVT 0" -- \
+	  python3 scripts/check_vt_mix.py --def $(CHECK_CASES)/vt_mix_spares.def
+	python3 scripts/check_spares.py --def $(CHECK_CASES)/spares_good.def $(foreach lef,$(ROUTE_LEFS),--lef $(lef)) \
+	  --revision-bits 2 --share 5 20 > /dev/null
+	python3 scripts/expect_failure.py --message "group 2 lacks XNOR2x1_ASAP7_75t_L" -- \
+	  python3 scripts/check_spares.py --def $(CHECK_CASES)/spares_incomplete.def $(foreach lef,$(ROUTE_LEFS),--lef $(lef)) \
+	  --revision-bits 2 --share 5 20
+	python3 scripts/expect_failure.py --message "lies 54.0 um from the nearest group centre, over 40 um" -- \
+	  python3 scripts/check_spares.py --def $(CHECK_CASES)/spares_far.def $(foreach lef,$(ROUTE_LEFS),--lef $(lef)) \
+	  --revision-bits 2 --share 5 20
+	python3 scripts/expect_failure.py --message "is 12.69% of the standard-cell area, outside 1.2 to 1.8%" -- \
+	  python3 scripts/check_spares.py --def $(CHECK_CASES)/spares_good.def $(foreach lef,$(ROUTE_LEFS),--lef $(lef)) \
+	  --revision-bits 2
 	python3 scripts/expect_failure.py --message "no instance rows" -- \
 	  python3 scripts/power_groups.py $(CHECK_CASES)/power_instances_empty.tsv
 	python3 scripts/expect_failure.py --message "bank 5: read latency is at least 4 and 5 edges" -- \
@@ -68,6 +87,12 @@ checks_cases_tables:
 	python3 scripts/expect_failure.py --message "macro u_table.u_macro is clocked from clk without a clock gate" -- \
 	  python3 scripts/check_clock_gating.py --netlist $(CHECK_CASES)/clock_gating_macro.v \
 	  --groups $(CHECK_CASES)/clock_gating_small.tsv
+	python3 scripts/check_clock_gating.py --netlist $(CHECK_CASES)/clock_gating_spares.v \
+	  --groups $(CHECK_CASES)/clock_gating_small.tsv > $(CHECKS_BUILD)/cases/clock_gating_spares.txt
+	grep "^spare flops left out of the share: 2 " $(CHECKS_BUILD)/cases/clock_gating_spares.txt
+	python3 scripts/expect_failure.py --message "ungated register spare_g001_flop_0 matches no listed group" -- \
+	  python3 scripts/check_clock_gating.py --netlist $(CHECK_CASES)/clock_gating_spare_used.v \
+	  --groups $(CHECK_CASES)/clock_gating_small.tsv
 	python3 scripts/check_scan_share.py --netlist $(CHECK_CASES)/scan_shift_small.v \
 	  --chains $(CHECK_CASES)/scan_shift_small.rpt > /dev/null
 	python3 scripts/expect_failure.py --message "flop plain_flop (DFFHQNx1_ASAP7_75t_L) is off the chains" -- \
@@ -91,6 +116,9 @@ checks_cases_tables:
 	python3 scripts/expect_failure.py --message "the listed group u_unit.spare_q matches no flop off the chains" -- \
 	  python3 scripts/check_scan_share.py --netlist $(CHECK_CASES)/scan_shift_small.v \
 	  --chains $(CHECK_CASES)/scan_shift_small.rpt --reasons $(CHECK_CASES)/scan_share_stale.tsv
+	python3 scripts/check_scan_share.py --netlist $(CHECK_CASES)/scan_share_spares.v \
+	  --chains $(CHECK_CASES)/scan_shift_small.rpt > $(CHECKS_BUILD)/cases/scan_share_spares.txt
+	grep "^spare flops left out of the share: 2 " $(CHECKS_BUILD)/cases/scan_share_spares.txt
 
 CHECK_NETLIST ?= $(FLOW_OUT)/stitched.v
 CHECK_CHAINS ?= $(FLOW_OUT)/scan_chains.rpt

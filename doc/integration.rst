@@ -472,6 +472,119 @@ Only ``func`` and ``shift`` are constrained, so capture cycles, which run
 with ``scan_en`` low, are timed only as ``func``. In operation ``scan_en``
 must be held low, and ``scan_in`` may be tied.
 
+Spare cells and the metal revision
+----------------------------------
+
+The base layers carry spare cells, so that a later fix can be made in metal
+alone. They are placed by ``flow/spares.tcl`` on the placed database, before
+the clock tree, and only the spares are legalized there: every other cell is
+locked while the legalizer runs, and set back to placed after it.
+
+Each group holds what a small logic patch needs. Its cells are named
+``spare_gNNN_ROLE_INDEX`` (``spare_g017_nand2_1``), and its input tie drives
+the net ``spare_gNNN_inputs``. Every cell is LVT, and a group covers
+3.13 um2.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - role
+     - cell
+     - count
+     - connection
+   * - ``inv``, ``buf``
+     - ``INVx2_ASAP7_75t_L``, ``BUFx4_ASAP7_75t_L``
+     - 4 each
+     - inputs on the group's input net, output open
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 4 each
+     - inputs on the group's input net, output open
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 2 each
+     - inputs on the group's input net, output open
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+     - 1 each
+     - inputs on the group's input net, output open
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - ``CLK`` on the ``clk`` tree, ``D``, ``SI`` and ``SE`` on the group's
+       input net, ``QN`` open
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     - output open, the constants of a patch
+   * - ``input_tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - drives every input of the group
+
+The gates and ties are dont_touch, so no repair resizes or removes them. The
+flops are not, because the tree builder refuses a register under dont_touch.
+They are joined to the root net of ``clk`` before the tree is built, so the
+tree balances them with the other registers. A tied clock would leave them
+as unclocked registers in the timing reports. A patch that needs an
+``axi_clk`` register must move a spare flop's clock pin to an ``axi_clk``
+leaf net.
+
+The groups stand on a grid over the bounding box. A pitch of 34 um divides
+it into 13 x 9 tiles of 34.83 x 33.54 um, and every tile with at least
+5 um2 of cells gets a group on the cell nearest to the centre of its cell
+area, which keeps the group in placed logic and out of the macros, their
+halos and the notch. A tile whose rows are filled to 0.48 or more (0.8 of
+the placement density of 0.60) is dense and gets a group in each half. The
+dense tiles hold the LDPC lane fabric. Where a cell or a port pin (the clock
+tree stage puts buffers at the scan pins) is still over 36 um from every
+group, a group is added on it. The remaining 4 um of the 40 um limit cover
+the moves of later legalization. The cells of a group go into the nearest
+free gaps around its site, the widest first, and leave no gap of one site,
+so the legalizer moves none of them. The spares must take 1.2 to 1.8% of the
+area of the other standard cells.
+
+``ID[7:0]`` is read from eight kept tie cells,
+``u_control_registers.g_revision[i].g_low.u_tie``, which are all
+``TIELOx1`` because the base value of the byte is 0x00. Each abuts a spare
+tie of the other value in its row, ``spare_revision_i_high``
+(``TIEHIx1_ASAP7_75t_L``, output open). Both are dont_touch and fixed, so no
+later legalization parts them. A metal-only change sets bit *i* by moving the
+bit's net from the ``L`` pin of the revision tie to the ``H`` pin of its
+partner. Where a row has no room beside a tie, the tie moves to the nearest
+gap that holds both.
+
+A metal-only change takes its cells from the nearest group, moves their
+inputs from the group's input net to the patch's nets and connects their
+outputs. The project's checks know a spare by its name and its open outputs.
+Once a spare's output loads a net it counts as logic again, so a spare flop
+taken into use must be gated or listed and put on a chain like any other
+register. ``make spares`` checks the routed layout: every group complete and
+tied, every revision tie with its partner, the area share, and every
+standard cell within 40 um of a group centre.
+
+.. list-table:: Spares on the layout of the 1.2 RTL (``spares.rpt`` and ``make spares``)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - groups
+     - 97: 58 in 30 dense tiles, which hold 81% of the lane cells' area, 36
+       in the other tiles and 3 added for reach (two at the scan pins)
+   * - spare cells
+     - 2,627, of which 194 flops and 8 revision partners
+   * - spare area
+     - 304.4 um2, 1.48% of the other 20,539 um2 of standard cells once
+       routed
+   * - largest distance from a standard cell to its group centre
+     - 35.3 um when placed (a port pin), 34.5 um once routed
+   * - largest distance of a spare from its group's site
+     - 7.4 um
+   * - clock arrival at the spare flops, SS
+     - 313.1 to 330.9 ps, against a mean of 318.5 ps for ``clk``
+   * - revision ties moved to make room for a partner
+     - bits 1 and 2, by 0.92 and 0.32 um
+
 Power
 -----
 

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/summary.tcl
 source $::env(FLOW_DIR)/hold.tcl
 set started [clock seconds]
-read_db $results/placed.odb
+read_db $results/spares.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -74,6 +74,11 @@ note_summary tree [format "SRAM clock pins %.1f to %.1f ps from the register mea
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 note_summary tree "cells [cell_count], tree [expr {[clock seconds] - $started}] s"
 
+# spare flops on the tree
+set spare_arrivals [lmap pin [get_pins spare_g*_flop_*/CLK] {clock_arrival $pin slow}]
+note_summary tree [format "spare flops %d, clock arrival %.1f to %.1f ps (slow)" [llength $spare_arrivals] \
+  [tcl::mathfunc::min {*}$spare_arrivals] [tcl::mathfunc::max {*}$spare_arrivals]]
+
 write_db $results/tree.odb
 
 # scan order by leaf
@@ -101,5 +106,7 @@ timing_summary cts
 lassign [buffer_tree [get_nets -of_objects [get_ports scan_en]]] buffers fanout
 note_summary cts "scan_en tree $buffers buffers, largest fanout $fanout"
 note_summary cts "cells [cell_count], area [format %.1f [cell_area]] um2, runtime [expr {[clock seconds] - $started}] s"
+set spares [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]
+note_summary cts "spare cells [llength $spares], of them [llength [lsearch -all -glob $spares spare_g*_flop_*]] flops"
 
 write_db $results/cts.odb

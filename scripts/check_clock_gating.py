@@ -3,7 +3,8 @@ import argparse
 import os
 import sys
 
-from flat_netlist import CLOCK_GATE, LATCH, PASS_THROUGH, Netlist, NetlistError, read_groups, sort_into_groups, unit_of
+from flat_netlist import (CLOCK_GATE, LATCH, PASS_THROUGH, Netlist, NetlistError, read_groups, sort_into_groups,
+                          spare_flops, unit_of)
 
 MAX_DEPTH = 256
 
@@ -51,6 +52,8 @@ def main():
         raise SystemExit(f"error: {error}")
     clocks = args.clocks.split(",")
     registers = netlist.registers()
+    spares = spare_flops(netlist, registers)
+    registers = [name for name in registers if name not in set(spares)]
     if not registers:
         raise SystemExit(f"error: no registers in {args.netlist}")
 
@@ -76,6 +79,17 @@ def main():
         if not gates:
             ungated.append(name)
 
+    # Spare flops are no functional registers, but a metal change can only use one whose clock reaches a port.
+    spare_clocks = {}
+    for name in spares:
+        port, _, error = trace_clock(netlist, name, "CLK")
+        if error:
+            failures.append(f"the clock of spare flop {name} cannot be traced to a port: {error}")
+        elif port not in clocks:
+            failures.append(f"spare flop {name} is clocked from port {port}, which is not one of {', '.join(clocks)}")
+        else:
+            spare_clocks[port] = spare_clocks.get(port, 0) + 1
+
     # share by unit
     print(f"{'unit':<36} {'registers':>9} {'gated':>7} {'share':>8}")
     for unit in sorted({unit for unit, _ in units}):
@@ -91,6 +105,8 @@ def main():
     print(f"{'all':<36} {traced:>9} {gated:>7} {share(gated, traced):>8}")
     print(f"{len(registers)} registers, of which {latches} are latches, " +
           ", ".join(f"{count} on {port}" for port, count in sorted(domains.items())))
+    print(f"spare flops left out of the share: {len(spares)} (spare cells for metal-only changes, outputs open)" +
+          "".join(f", {count} on {port}" for port, count in sorted(spare_clocks.items())))
 
     # macro clocks
     macros = sorted(name for name, (master, pins) in netlist.instances.items()
@@ -121,7 +137,8 @@ def main():
     if failures:
         print(f"clock gating check failed ({len(failures)} faults)")
         return 1
-    print(f"clock gating: {share(gated, traced)} of the registers gated, every ungated register listed")
+    print(f"clock gating: {share(gated, traced)} of the registers gated, every ungated register listed, "
+          f"{len(spares)} spare flops apart")
     return 0
 
 

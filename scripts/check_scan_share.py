@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-from flat_netlist import LATCH, PASS_THROUGH, Netlist, NetlistError, read_groups, sort_into_groups, unit_of
+from flat_netlist import LATCH, PASS_THROUGH, Netlist, NetlistError, read_groups, sort_into_groups, spare_flops, unit_of
 
 CHAINS = 8
 SCAN_FLOP = re.compile(r"^SDF[HL]")
@@ -114,6 +114,8 @@ def main():
     except NetlistError as error:
         raise SystemExit(f"error: {error}")
     flops = [name for name in netlist.registers() if not LATCH.match(netlist.master(name))]
+    spares = set(spare_flops(netlist, flops))
+    flops = [name for name in flops if name not in spares]
     if not flops:
         raise SystemExit(f"error: no flops in {args.netlist}")
 
@@ -149,6 +151,7 @@ def main():
         print(f"{unit:<28} {total:>7} {count:>8} {100.0 * count / total:>7.2f}%")
     on_chains = sum(name in chained for name in flops)
     print(f"{'all':<28} {len(flops):>7} {on_chains:>8} {100.0 * on_chains / len(flops):>7.2f}%")
+    print(f"spare flops left out of the share: {len(spares)} (spare cells for metal-only changes, outputs open)")
 
     # flops left off
     off = [name for name in flops if name not in chained]
@@ -166,7 +169,8 @@ def main():
     if failures:
         print(f"scan share check failed ({len(failures)} faults)")
         return 1
-    print(f"scan share: {on_chains} of {len(flops)} flops on {CHAINS} chains, {len(off)} off them with a listed reason")
+    print(f"scan share: {on_chains} of {len(flops)} flops on {CHAINS} chains, {len(off)} off them with a listed reason, "
+          f"{len(spares)} spare flops apart")
     return 0
 
 

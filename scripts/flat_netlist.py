@@ -9,6 +9,7 @@ REGISTER = re.compile(r"^(SDF[HL]|DFF[HL]Q|ASYNC_DFF[HL]|DHLx|DLLx)")
 LATCH = re.compile(r"^(DHLx|DLLx)")
 PASS_THROUGH = re.compile(r"^(BUFx|HB\dx|INVx|CKINV)")
 CLOCK_GATE = re.compile(r"^ICGx")
+SPARE = re.compile(r"^spare_")
 
 
 class NetlistError(Exception):
@@ -182,6 +183,17 @@ class Netlist:
 
     def registers(self):
         return sorted(name for name, (master, _) in self.instances.items() if REGISTER.match(master))
+
+
+def spare_flops(netlist, names):
+    """Flops of the spare groups. A spare whose output loads a net has been put to use by a metal change and
+    counts as logic again."""
+    spares = []
+    for name in names:
+        pins = netlist.instances[name][1]
+        if SPARE.match(name) and not any(netlist.loads.get(net) for pin, net in pins.items() if pin in OUTPUT_PINS):
+            spares.append(name)
+    return spares
 
 
 def rtl_name(instance):

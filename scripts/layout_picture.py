@@ -41,12 +41,14 @@ PIN_GROUPS = (
 SUPPLY_PINS = ("VDD", "VSS")
 
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+SPARE_GROUP = re.compile(r"^spare_g(\d+)_")
 NAME = 1
 OUTLINE = (235, 0)
 PIN_DATATYPE = 251
 
 INK = "#1e1e1e"
 PIN_COLOR = "#c0182a"
+SPARE_COLOR, SPARE_SIZE = "#111111", 6.0
 MACRO_FILL, MACRO_FRAME = "#f3efe2", "#3a3a3a"
 TEXT_HEIGHT, TEXT_SMALLEST = 8.0, 4.5
 
@@ -84,6 +86,7 @@ def sort_instances(layout, top, macro_pattern):
     outline = layout.find_layer(*OUTLINE)
     boxes = {}
     cells = defaultdict(list)
+    spares = defaultdict(list)
     macros = []
     unmapped = Counter()
     hierarchical = 0
@@ -99,6 +102,8 @@ def sort_instances(layout, top, macro_pattern):
         box = boxes[master.cell_index()].transformed(instance.trans)
         if macro_pattern.search(master.name):
             macros.append((name, box))
+        elif SPARE_GROUP.match(name):
+            spares[int(SPARE_GROUP.match(name).group(1))].append(box)
         elif "." not in name:
             cells[OTHER[0]].append(box)
         else:
@@ -108,7 +113,19 @@ def sort_instances(layout, top, macro_pattern):
                 unmapped[name.split(".")[0]] += 1
             else:
                 cells[unit].append(box)
-    return cells, macros, hierarchical, unmapped
+    return cells, macros, spares, hierarchical, unmapped
+
+
+def spare_marks(spares, dbu):
+    # a diamond on the centre of each group, since the group's cells are too small to show
+    half = round(SPARE_SIZE / 2 / dbu)
+    marks = db.Region()
+    for boxes in spares.values():
+        x = sum(box.center().x for box in boxes) // len(boxes)
+        y = sum(box.center().y for box in boxes) // len(boxes)
+        corners = [db.Point(x - half, y), db.Point(x, y + half), db.Point(x + half, y), db.Point(x, y - half)]
+        marks.insert(db.Polygon(corners))
+    return marks
 
 
 def tile_regions(cells, tile):
@@ -280,7 +297,7 @@ def main():
 
     layout, top, die = read_def(args)
     dbu = layout.dbu
-    cells, macros, hierarchical, unmapped = sort_instances(layout, top, re.compile(args.macro))
+    cells, macros, spares, hierarchical, unmapped = sort_instances(layout, top, re.compile(args.macro))
 
     # cell counts
     placed = sum(len(boxes) for boxes in cells.values())
@@ -291,6 +308,7 @@ def main():
     missed = sum(unmapped.values())
     share = 100.0 * missed / hierarchical if hierarchical else 0.0
     print(f"{'in no unit':28s} {missed:8d}  {share:.2f}% of {hierarchical} hierarchical cells")
+    print(f"{'spare groups':28s} {len(spares):8d}  {sum(len(boxes) for boxes in spares.values())} cells")
     if share > args.unmapped_limit:
         worst = ", ".join(f"{prefix} ({count})" for prefix, count in unmapped.most_common(5))
         fail(f"{missed} of {hierarchical} hierarchical cells ({share:.1f}%) fall in no unit, "
@@ -323,9 +341,14 @@ def main():
     edges, pins = pin_edges(layout, top, die)
     marks, pin_labels = pin_marks(edges, pins, die, dbu, args.pin_size)
     draw(marks, PIN_COLOR)
+    spare_region = spare_marks(spares, dbu)
+    draw(spare_region.sized(round(0.6 / dbu)), "#ffffff")
+    draw(spare_region, SPARE_COLOR)
 
     entries = [(unit, color, color) for unit, color in colors.items()]
     entries += [("macro", MACRO_FILL, MACRO_FRAME), ("pin", PIN_COLOR, PIN_COLOR)]
+    if spares:
+        entries.append(("spare group", SPARE_COLOR, SPARE_COLOR))
     swatches, legend_ink = legend(die, dbu, [name for name, _, _ in entries])
     for (_, fill, frame), swatch in zip(entries, swatches):
         draw(swatch, fill, frame, width=2)
