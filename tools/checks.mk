@@ -72,7 +72,7 @@ checks_placed:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k vt_mix reset_x scan_shift bank_report clock_gating scan_share
 
 checks_routed:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k vt_mix scan_shift bank_report clock_skew clock_gating scan_share \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k vt_mix spares scan_shift bank_report clock_skew clock_gating scan_share \
 	  lef_check liberty_check CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) CHECK_NETLIST=$(ROUTED_NETLIST) \
 	  CHECKS_BUILD=$(CHECKS_BUILD)/routed
 

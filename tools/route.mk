@@ -11,8 +11,9 @@ ROUTE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/a
 ROUTE_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 SIGNOFF_ROUTE_CONFIG ?= signoff/retry_decoder.toml
 
-.PHONY: cts groute droute eco gds views layout_picture route signoff_timing
+.PHONY: spare_cells cts groute droute eco gds views layout_picture route signoff_timing
 
+spare_cells: $(ROUTE_BUILD)/spares.odb
 cts: $(ROUTE_BUILD)/cts.odb
 groute: $(ROUTE_BUILD)/groute.odb
 droute: $(ROUTE_BUILD)/route.odb
@@ -29,7 +30,13 @@ $(ROUTE_BUILD)/placed.odb: $(ROUTE_STAMPS)/placed.sha
 	@mkdir -p $(ROUTE_LOGS)
 	cp $(FLOW_OUT)/stitched.odb $@
 
-$(eval $(call content_stamp,$(ROUTE_STAMPS)/cts.sha,$(ROUTE_BUILD)/placed.odb constraints/func.sdc flow/cts.tcl flow/port_buffers.tcl flow/corners.tcl flow/summary.tcl tools/hooks/cts.tcl))
+# spare cells for metal-only changes, placed before the clock tree so that their flops join it
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/spares.sha,$(ROUTE_BUILD)/placed.odb flow/spares.tcl flow/settings.tcl flow/load.tcl))
+$(ROUTE_BUILD)/spares.odb: $(ROUTE_STAMPS)/spares.sha
+	$(ROUTE_ENV) $(ROUTE_PNR) flow/spares.tcl > $(ROUTE_LOGS)/spares.log 2>&1 || { tail -20 $(ROUTE_LOGS)/spares.log; exit 1; }
+	@grep -E '^(groups|spare area|largest distance from)' $(ROUTE_BUILD)/reports/spares.rpt
+
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/cts.sha,$(ROUTE_BUILD)/spares.odb constraints/func.sdc flow/cts.tcl flow/port_buffers.tcl flow/corners.tcl flow/summary.tcl tools/hooks/cts.tcl))
 $(ROUTE_BUILD)/cts.odb: $(ROUTE_STAMPS)/cts.sha
 	rm -f $(ROUTE_BUILD)/summary.txt
 	$(ROUTE_ENV) $(ROUTE_PNR) flow/cts.tcl > $(ROUTE_LOGS)/cts.log 2>&1 || { tail -20 $(ROUTE_LOGS)/cts.log; exit 1; }
