@@ -69,6 +69,11 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -recover_power 100 -setup_margin $setup_margin -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+# Power recovery can size the driver of a long net down past the slew limit: on run 10 a BUFx12f into two SRAM
+# pins became a BUFx2 at 335 ps against 320 at SS. The limits are therefore repaired once more after it.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer

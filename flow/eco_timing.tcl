@@ -22,4 +22,15 @@ report_checks -path_delay min -corner fast -group_path_count 5 > $reports/final_
 # shift paths too
 unset_case_analysis [get_ports scan_en]
 timing_summary scan
+
+# slew and capacitance limits on the extraction
+with_output_to_variable limits {
+  report_check_types -max_slew -max_capacitance -violators
+}
 set_case_analysis 0 [get_ports scan_en]
+set limit_misses [regexp -all {\(VIOLATED\)} $limits]
+note_summary eco "slew and capacitance violations on the extraction: $limit_misses"
+if {$limit_misses > 0} {
+  puts $limits
+  error "$limit_misses slew or capacitance violations on the final extraction"
+}
