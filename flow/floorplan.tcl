@@ -175,32 +175,22 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_gap
 
 # pins
-set sample_pins [get_ports {smp_valid smp_ready smp_data[*] smp_last}]
-set step [expr {($height - $notch_y - 2 * $pin_margin) / ([llength $sample_pins] - 1)}]
-set track [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $pin_horizontal_layer]] getGridY]
-set y [expr {$notch_y + $pin_margin}]
-foreach port [lsort -dictionary [lmap port $sample_pins {get_name $port}]] {
-  set on_track [expr {[lindex $track [lsearch -sorted -integer -bisect $track [expr {round($y * $dbu)}]]] / double($dbu)}]
-  place_pin -pin_name $port -layer $pin_horizontal_layer -pin_size [list $pin_length $pin_width] \
-    -location [list [expr {$notch_x - $pin_length / 2}] $on_track]
-  set y [expr {$y + $step}]
+# Every signal pin keeps its place in the released abstract, read from flow/pins.tsv, so that a change of the
+# netlist moves none of them.
+set pin_table [open $::env(FLOW_DIR)/pins.tsv]
+set frozen {}
+while {[gets $pin_table line] >= 0} {
+  if {[string match #* $line]} continue
+  lassign $line name layer x y pin_x pin_y
+  place_pin -pin_name $name -layer $layer -pin_size [list $pin_x $pin_y] -location [list $x $y]
+  lappend frozen $name
 }
-set control_end [expr {$notch_x - $core_half - 4 * $bank_pitch}]
-set_io_pin_constraint -region bottom:$pin_margin-[expr {$control_end - $pin_margin}] \
-  -pin_names [lmap port [get_ports {s_axi_* irq axi_clk axi_rst_n}] {get_name $port}]
-set_io_pin_constraint -region bottom:[expr {$notch_x - $core_half}]-[expr {$notch_x + $core_half}] \
-  -pin_names [lmap port [get_ports {dec_* clk rst_n}] {get_name $port}]
-set_io_pin_constraint -region left:* -pin_names [lmap port [get_ports {scan_en scan_in[*] scan_out[*]}] {get_name $port}]
-
-# Where an M7 strap crosses the bottom rail, the via stack leaves pads on every layer up to M7 at the die edge, so
-# bottom pins keep two tracks clear of each strap column.
-set pin_pitch [[[ord::get_db_tech] findLayer $pin_vertical_layer] getPitch]
-set clearance [expr {$under_width / 2 + 2.0 * $pin_pitch / $dbu}]
-set excluded {}
-for {set x $under_offset} {$x < $width} {set x [expr {$x + $vertical_pitch / 2}]} {
-  lappend excluded -exclude bottom:[format %.3f [expr {max($x - $clearance, 0)}]]-[format %.3f [expr {$x + $clearance}]]
+close $pin_table
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ni {POWER GROUND} && [$port getName] ni $frozen} {
+    error "port [$port getName] has no place in flow/pins.tsv"
+  }
 }
-place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer {*}$excluded
 
 write_db $results/floorplan.odb
 write_def $results/floorplan.def

@@ -111,29 +111,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains $order
 }
 
-# the scan pin nearest a flop, on a free track of the left edge
-set dbu [$block getDefUnits]
-set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_horizontal_layer]] getGridY]
-set taken {}
-proc put_scan_pin {port inst} {
-  global tracks taken dbu pin_horizontal_layer pin_length pin_width
-  set index [lsearch -sorted -integer -bisect $tracks [lindex [$inst getLocation] 1]]
-  while {$index in $taken || [lindex $tracks $index] eq ""} {
-    incr index 4
-  }
-  lappend taken {*}[list [expr {$index - 1}] $index [expr {$index + 1}]]
-  place_pin -pin_name $port -layer $pin_horizontal_layer -pin_size [list $pin_length $pin_width] \
-    -location [list [expr {$pin_length / 2}] [expr {[lindex $tracks $index] / double($dbu)}]]
-}
-foreach port [$block getBTerms] {
-  if {[$port getName] eq "scan_en"} {
-    foreach pin [$port getBPins] {
-      set index [lsearch -sorted -integer -bisect $tracks [[lindex [$pin getBoxes] 0] yMin]]
-      lappend taken [expr {$index - 1}] $index [expr {$index + 1}] [expr {$index + 2}]
-    }
-  }
-}
-
 # stitching
 set lockup [$db findMaster $lockup_master]
 set report [open $results/scan_chains.rpt w]
@@ -175,8 +152,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     odb::dbNet_destroy $tied
   }
   $port connect $net
-  put_scan_pin scan_in\[$chain\] [$block findInst [lindex $order 0]]
-  put_scan_pin scan_out\[$chain\] [$block findInst [lindex $order end]]
   puts $report "chain $chain: [llength $order] flops, first [lindex $order 0], last [lindex $order end]"
 }
 puts $report "flops in chains: $total"
