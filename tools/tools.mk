@@ -42,7 +42,7 @@ $(FLOW_BUILD)/synth/synth.v: $(FLOW_STAMPS)/synth.sha
 	@! grep -E 'SDC-002' $(FLOW_LOGS)/synth.log
 	@tail -1 $(@D)/units.rpt
 
-$(eval $(call content_stamp,$(FLOW_STAMPS)/floorplan.sha,$(FLOW_BUILD)/synth/synth.v constraints/func.sdc flow/floorplan.tcl flow/settings.tcl flow/load.tcl))
+$(eval $(call content_stamp,$(FLOW_STAMPS)/floorplan.sha,$(FLOW_BUILD)/synth/synth.v constraints/func.sdc flow/floorplan.tcl flow/pins.tsv flow/settings.tcl flow/load.tcl))
 $(FLOW_OUT)/floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
 	@mkdir -p $(FLOW_LOGS) $(@D)
 	$(FLOW_ENV) NETLIST=$(FLOW_BUILD)/synth/synth.v SDC_FILE=constraints/func.sdc $(LAYPNR) flow/floorplan.tcl > $(FLOW_LOGS)/floorplan.log 2>&1 \
