@@ -66,7 +66,7 @@ across clock leaves. Release 1.1 changes the layout flow only:
      - at most 28%
    * - static IR drop, VDD and VSS
      - 1.83% and 1.37%
-     - not measured at this commit
+     - 1.83% and 1.36% (release run of run 10)
      - at most 3%
 
 .. list-table:: Power by group (mW), sign-off's power check at TT on the workload
@@ -106,7 +106,7 @@ across clock leaves. Release 1.1 changes the layout flow only:
 The cell, area and power targets are missed; the README and
 ``signoff/pending`` give the best figures and what limits each.
 
-.. list-table:: Files of release 1.1 (run 10)
+.. list-table:: Files of release 1.1 (run 11)
    :header-rows: 1
 
    * - file
@@ -116,34 +116,54 @@ The cell, area and power targets are missed; the README and
      - 168,032
      - ``6c26258c80af4840f62eaafe7329a5cb2c8ae3109588758bd9ddd89edf42cb6a``
    * - ``views/retry_decoder_slow.lib``
-     - 680,043
-     - ``707b0575a4543f62bf1b9d6dbc7e59685e7b4f0bbb712cf023a61bb517b7b54f``
+     - 680,002
+     - ``836ea123432798ba4358049509cb22f33ae05b662ebacd9ecc5b4229b42ae2ed``
    * - ``views/retry_decoder_typical.lib``
-     - 675,526
-     - ``55c1ba381cc0e3d3154e4671b82a00d8a4355a501189cd25231ffc270c3855ec``
+     - 675,424
+     - ``a15deffdfd5f9eb72fd65c8d0ebfaa31a1156cac913b04628164209461010a23``
    * - ``views/retry_decoder_fast.lib``
-     - 667,163
-     - ``49b2dda25a4a8a62f11d59d3e74ec79c6c9e6620d3ea96fcaec45190fb2a5d32``
+     - 667,195
+     - ``140cd4bed672c5d7fb2555e1405be1aba8ac7919802963a698c09ab4b3c92b02``
    * - ``views/retry_decoder_func.sdc``
-     - 97,367
-     - ``37eca14e97151c5984ad448cf14ec41b8b898e97de9ee4a0b0dfd0087132da61``
+     - 97,096
+     - ``520ee95b93b2daff887e03ba45f8c091e85dcf0c6aabbed094ebf313b9fbeeff``
    * - ``views/retry_decoder_shift.sdc``
-     - 97,616
-     - ``fab1a7e8d9e19fa178535d2f59c81e55838c3b85a6c280b958eda0c7930a3751``
+     - 97,345
+     - ``16553f452e336b5500d3df9bf07870a97db12d6875b6b4c262ecc0ce00920a4e``
    * - ``build/route/final.gds``
-     - 309,476,306
-     - ``73bd36e2cc1d41a31ec3d374c824ac7d993796598cd7291254aac204ba88875f``
+     - 309,507,146
+     - ``60f3afb7b4b69f0f1fd6b734a50abea19728859705fd2f4c714d8716f8a3f7ba``
    * - ``build/route/views/retry_decoder.v``
-     - 31,495,160
-     - ``63cc0b308097986e3d08a69a8f3912e503411408c9acccb1e49ffa06eac4ceca``
+     - 31,495,247
+     - ``22209f8e850c0189d76f1d86bfaa8c1e77333defaeb56bea943187962651624f``
    * - ``build/route/views/retry_decoder_*.spef`` (one extraction, the same
        file at SS, TT and FF)
-     - 297,565,367
-     - ``2694e86463c86bdca6559ff7e8faf2b3b7fb47c8a429d63223725fe1ef9e9064``
+     - 297,595,398
+     - ``52e4f40ec662476f81622d88702c061eb5310fa1e86419e489c3e3f9d3e4bf35``
 
 The timing models and the constraints changed with the layout (the mean
 clock arrival that the port budgets count from now falls at other
 registers); the abstract did not.
+
+The release run of a clean checkout of a99b4e5 (the layout of run 10) gave
+SIGNOFF FAIL: 29 checks passed and the electrical check failed on one
+driver of two SRAM write-data pins, which the ECO's power recovery had
+sized down to 336 ps of slew against the 320 ps limit at SS:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 7393 s
+           fail slew/func/SS: 1 pins over; worst rebuffer15371/Y 0.3362 ns (at most 0.32)
+   PASS  ir           2 of 2 items passed, 11184 s
+   PASS  routing      6 of 6 items passed, 11987 s
+   SIGNOFF FAIL retry_decoder (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, faults
+
+The ECO now repairs the limits after its recovery, and its final timing
+fails on any slew or capacitance violation of the final extraction. The
+files above are those of run 11, rebuilt from the ECO on at commit e3421af
+(131,960 cells, 20,337.9 um2). Other figures of the table above come from
+run 10, whose placement, tree and routing before the ECO run 11 shares.
+The release run of run 11 has not been made, so 1.1 is not signed off.
 
 Release 1.0
 -----------

@@ -342,14 +342,30 @@ the routed netlist equal to the RTL (``make eqcheck_routed``).
 Release run
 -----------
 
-The release run was started from a clean checkout of commit 4f89e6b; its checkout was brought to bffc8ad, which adds only the record and documents, before its record check. Of its checks, 16 of its checks had passed when this commit was made (rebuilt, lock, size, design, structure, bench, coverage, equiv, placement, gatesim, crossings, mutants, rtl, drc, lvs, grid); slack, power, IR drop, routing, clocks and the rest, and so its verdict, were still running and are not recorded here:
+The release run of 1.1 was repeated from a clean checkout of a99b4e5,
+beside layout runs of four threads. The layout took 18 minutes and
+sign-off 3 h 20 min, which its routing check set: that check ended last,
+at 11,987 s. It gave SIGNOFF FAIL: 29 checks passed, and the electrical
+check failed on one slew (run 11 gives the cause and the fix).
 
 .. code-block:: text
 
-   PASS  rtl          7 of 7 items passed, 4386 s
-   PASS  drc          3 of 3 items passed, 4858 s
-   PASS  lvs          7 of 7 items passed, 5271 s
-   PASS  grid         7 of 7 items passed, 5634 s
+   PASS  drc          3 of 3 items passed, 5530 s
+   FAIL  electrical   11 of 13 items passed, 7393 s
+           fail slew/func/SS: 1 pins over; worst rebuffer15371/Y 0.3362 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 7414 s
+   PASS  power        4 of 4 items passed, 9073 s
+   PASS  clocks       16 of 16 items passed, 10691 s
+   PASS  ir           2 of 2 items passed, 11184 s
+   PASS  routing      6 of 6 items passed, 11987 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL retry_decoder (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, faults
+
+Its IR check read 1.83% (12.8 mV, at the ranker's SRAM) on VDD and 1.36%
+(9.5 mV, at a clock buffer near the notch) on VSS. Its clock check passed
+with port skew up to 21.5 ps on ``clk`` (limit 44.5 ps) and a clock slew of
+39.6 ps at TT (limit 60 ps). Its drawing check found no marker outside the
+stock rules on the default draw's 286 windows.
 
 Drawing check
 -------------

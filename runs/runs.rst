@@ -132,3 +132,15 @@ uncertainty of the specification. Before the clock tree, clocks are ideal.
      - 131,959
      - 20,338
      - :doc:`run10_recovery`
+   * - 11
+     - e3421af
+     - ECO from run 10's routing, limits repaired after power recovery
+     - +24.8 (flow)
+     - 0
+     - +13.0 (FF, flow)
+     - as run 10
+     - no router marker, no slew or capacitance violation on the final
+       extraction
+     - 131,960
+     - 20,338
+     - :doc:`run11_slew_repair`

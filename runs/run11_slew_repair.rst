@@ -1,0 +1,57 @@
+Run 11: slew after power recovery, release 1.1
+==============================================
+
+The release run of 1.1 (a clean checkout of a99b4e5, the layout of run 10)
+failed sign-off's electrical check on one pin in both modes:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 7393 s
+           fail slew/func/SS: 1 pins over; worst rebuffer15371/Y 0.3362 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst rebuffer15371/Y 0.3362 ns (at most 0.32)
+
+Cause
+-----
+
+``rebuffer15371`` drives bit 98 of the write data of two lane buffer
+SRAMs, 48 um apart, through 40 fF of wire. In the routed database before
+the ECO it was a ``BUFx12f``. The ECO round's power recovery sized it down
+to a ``BUFx2``, and no step after the recovery looked at the limits: the
+ECO counted limit violations before its repairs, and the final timing read
+slack only. The recorded sign-off checks of run 10 did not include the
+electrical check, so the miss showed first in the release run. A probe of
+the ECO on run 10's routed database read the pin at 334.9 ps right after
+the repairs, so the ECO's own view held the miss too.
+
+Fix
+---
+
+* The ECO round repairs slew and capacitance once more after power
+  recovery, setup and hold repair, with the same 10% margin as before them.
+  In the probe this took the pin to 103.5 ps.
+* The ECO's final timing counts slew and capacitance violations on the
+  extraction of the final layout, with ``scan_en`` free, and fails on any.
+  On run 10's final layout it failed with ``rebuffer15371/Y`` at 335.7 ps.
+
+Run 11 is the layout rebuilt from the ECO on at commit e3421af; the
+placement, clock tree and routing before the ECO are those of run 10. Its
+views are rebuilt, and the LEF abstract is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (the flow's summary)
+     - run 10
+     - run 11
+   * - routed cells
+     - 131,959
+     - 131,960
+   * - cell area
+     - 20,337.8 um2
+     - 20,337.9 um2
+   * - slew and capacitance violations on the final extraction
+     - 1 (335.7 ps at SS)
+     - 0
+   * - setup ``clk`` at SS, hold ``clk`` at FF
+     - +25.1 ps, +13.0 ps
+     - +24.8 ps, +13.0 ps
