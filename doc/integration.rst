@@ -22,8 +22,8 @@ both modes at SS, TT and FF, with extracted parasitics, 5% OCV and the
 specification's uncertainty, measured the power on the workload at TT and
 ran the testbench; the port timing, the worst slacks, the ``shift``
 figures, the power and the workload's cycle count below come from them. The
-clock check, the IR drop and the DRC deck come from the release run on the
-same layout. Run 10 has the outline, grid, placement, pins and abstract of
+clock check, the IR drop and the DRC deck come from the release run of
+a99b4e5 on the same layout, which failed only on one slew (release notes). Run 10 has the outline, grid, placement, pins and abstract of
 run 9 (release 1.0, commit a7cd23e). After the clock tree its scan chains are
 put in order of clock leaf, hold is repaired with the library's delay cells,
 and the ECO stage times the routed layout on an extraction that equals
@@ -545,7 +545,7 @@ modelled as a 16 um square pad that feeds the M9 straps of its rail beneath
 it at points 4 um apart, with no drop above the pad. Every SRAM is modelled
 at 3 mW while accessed.
 
-.. list-table:: Static IR drop at TT (0.7 V), release run of run 9
+.. list-table:: Static IR drop at TT (0.7 V), release run of run 10
    :header-rows: 1
 
    * - figure
@@ -553,11 +553,11 @@ at 3 mW while accessed.
    * - static drop, VDD
      - 1.83% (12.8 mV), at the ranker's SRAM
    * - static drop, VSS
-     - 1.37% (9.6 mV), at a clock buffer near the notch's lower edge
+     - 1.36% (9.5 mV), at a clock buffer near the notch's lower edge
    * - share of the 3% limit left to the levels above, VDD
      - 1.17% (8.2 mV)
    * - share of the 3% limit left to the levels above, VSS
-     - 1.63% (11.4 mV)
+     - 1.64% (11.5 mV)
 
 The drops of the levels add, so the package, bumps and top grid together
 must stay within the shares above at the bump positions that the analysis
