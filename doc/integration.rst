@@ -563,27 +563,28 @@ register. ``make spares`` checks the routed layout: every group complete and
 tied, every revision tie with its partner, the area share, and every
 standard cell within 40 um of a group centre.
 
-.. list-table:: Spares on the layout of the 1.2 RTL (``spares.rpt`` and ``make spares``)
+.. list-table:: Spares of run 12 (``spares.rpt``, ``make spares`` on the routed layout)
    :header-rows: 1
 
    * - item
      - value
    * - groups
-     - 97: 58 in 30 dense tiles, which hold 81% of the lane cells' area, 36
-       in the other tiles and 3 added for reach (two at the scan pins)
+     - 100: 62 in 32 dense tiles, which hold 75% of the lane cells' area, 33
+       in the other tiles and 5 added for reach
    * - spare cells
-     - 2,627, of which 194 flops and 8 revision partners
+     - 2,708: 400 each of ``INVx2``, ``BUFx4``, ``NAND2x1`` and ``NOR2x1``,
+       200 each of ``AOI22x1``, ``OAI22x1``, ``SDFHx1`` and ``TIELOx1``,
+       100 each of ``XOR2x1``, ``XNOR2x1`` and ``TIEHIx1``, and 8 revision
+       partners
    * - spare area
-     - 304.4 um2, 1.48% of the other 20,539 um2 of standard cells once
+     - 313.8 um2, 1.55% of the other 20,218.5 um2 of standard cells once
        routed
    * - largest distance from a standard cell to its group centre
-     - 35.3 um when placed (a port pin), 34.5 um once routed
+     - 29.9 um when placed, 39.8 um once routed (a hold cell added later)
    * - largest distance of a spare from its group's site
-     - 7.4 um
+     - 7.6 um
    * - clock arrival at the spare flops, SS
-     - 313.1 to 330.9 ps, against a mean of 318.5 ps for ``clk``
-   * - revision ties moved to make room for a partner
-     - bits 1 and 2, by 0.92 and 0.32 um
+     - 322.9 to 348.7 ps, against a mean of 331.5 ps for ``clk``
 
 Power
 -----

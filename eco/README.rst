@@ -210,3 +210,32 @@ stage, and detailed routing 6 to 11 s. Each run wrote the same DEF. Of the whole
 takes 2 min 47 s, the extraction 3 min 12 s and the views 1 min 22 s. The
 DEF of the short patch's layout differs from the base's in those two nets
 and the net count alone.
+
+Trial on run 12
+---------------
+
+``revision_01.patch`` was applied to the routed layout of run 12, the
+first with spares and the metal revision. It is a trial and is not
+released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells added, removed, resized, moved (the stage)
+     - 0, 0, 0, 0
+   * - nets of the patch, other nets rerouted
+     - 2, 0
+   * - router markers, antenna violations
+     - 0, 0
+   * - stage, whole target
+     - 27 s, about 8 minutes
+   * - ID read (``make metal_change_sim``)
+     - 0x5244_0101 on the patched netlist, 0x5244_0100 on run 12's, which
+       fails the read with 0x5244_0101
+   * - sign-off's frozen check (``make metal_change_frozen``)
+     - passed, 4 of 4 items: base layers, pins, pin order and outline with
+       0 changes; it counts 1 cell added (the spare tie that the patch put
+       into use), 0 removed, resized or moved, and 2 nets rerouted
+

@@ -144,3 +144,17 @@ uncertainty of the specification. Before the clock tree, clocks are ideal.
      - 131,960
      - 20,338
      - :doc:`run11_slew_repair`
+   * - 12
+     - ca044ad
+     - metal revision ties, spare groups, pins from the 1.1 abstract;
+       detailed route, ECO, GDS, trial metal patch
+     - +24.2 (flow, one corner a session)
+     - 0
+     - +12.3 (FF, flow)
+     - not measured
+     - no router marker, no slew or capacitance violation on the final
+       extraction
+     - 131,394 (2,708 spares)
+     - 20,532 (314 spares)
+     - :doc:`run12_spares`
+
