@@ -415,10 +415,12 @@ A second change came with release 1.2. Up to 1.1 the ``ID`` value was a
 constant of the read multiplexer, so a later fix of any size would have
 needed every mask again, and software could not tell a fixed part from the
 first one. ``ID[7:0]`` is now the metal revision: each bit is read from its
-own tie cell (``u_control_registers.g_revision[i]``), which synthesis and the layout
-keep and the layout places beside a spare tie of the other value. A
-metal-only change can then set any revision. The base layers keep the value
-0x5244_0100, so every register reads as before.
+own tie cell (``u_control_registers.g_revision[i]``), which synthesis and
+the layout keep and the layout places beside a spare tie of the other
+value. A metal-only change can then set any revision. The base layers keep
+the value 0x5244_0100, so every register reads as before. On run 12
+sign-off's RTL comparison and equivalence check both pass on the routed
+netlist.
 
 Size
 ----

@@ -103,3 +103,34 @@ Sign-off's frozen check of the patched layout against run 12
 pin order and outline, each with 0 changes. It counts the spare tie that
 the patch put into use as 1 cell added, and 2 nets rerouted.
 
+Sign-off
+--------
+
+Sign-off's checks on run 12 were run with ``--only`` and their own output
+folder, not as a release run:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 87 s
+   PASS  structure    7 of 7 items passed, 118 s
+   PASS  equiv        6 of 6 items passed, 247 s
+   PASS  rtl          7 of 7 items passed, 2413 s
+   PASS  crossings    3 of 3 items passed, 3532 s
+   PASS  electrical   13 of 13 items passed, 4302 s
+   PASS  slack        36 of 36 items passed, 4307 s
+
+Its worst setup is +24.3 ps at SS and its worst hold +12.3 ps at FF, in
+both modes. The flow's final timing, a corner a session, read +24.2 and
++12.3 ps. The spares needed no entry in the configuration: the structure
+check passed with their open outputs, and equiv and rtl with the spare
+flops and the revision ties. The project's own checks on the routed layout
+passed (``make checks_routed``): SLVT 3.52% with the spares apart, clock
+gating 94.42% with 200 spare flops and one lockup latch listed apart, scan
+share 24,510 of 24,510 with the spare flops apart, the shift simulation of
+all eight chains, the per-bank report, the clock skew check, the abstract's
+pins and the timing models.
+
+Not run yet on run 12: the power check (power set by the design must stay
+at or below 58.1 mW), IR drop, routing, clocks, constrained, gatesim, the
+drawing check and LVS, and the release run.
+
