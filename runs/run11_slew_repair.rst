@@ -59,18 +59,19 @@ views are rebuilt, and the LEF abstract is unchanged.
 Drawing check
 -------------
 
-The drawing check ran on run 11 with seed 2, in its own output folder
-(``--only drc --seed 2``), and found no marker outside the rules that stock
-blocks break on its 286 windows (271,053 markers in those rules). The
-windows' places do not depend on the layout, so ``scripts/drc_windows.py``
-counts them over the draws of runs 10 and 11:
+The drawing check ran on run 11 with seeds 2 and 3, one at a time, each in
+its own output folder (``--only drc --seed N``). Neither found a marker
+outside the rules that stock blocks break on its 286 windows (271,053 and
+275,567 markers in those rules). The windows' places do not depend on the
+layout, so ``scripts/drc_windows.py`` counts them over the draws of runs 10
+and 11:
 
 .. code-block:: text
 
    default: 286 windows, 285 distinct
    seed1: 286 windows, 285 distinct
    seed2: 286 windows, 282 distinct
-   all draws: 496 distinct windows
+   seed3: 286 windows, 282 distinct
+   all draws: 547 distinct windows
 
-The three draws cover 496 of the die's 1,426 windows (35%).
-
+The four draws cover 547 of the die's 1,426 windows (38%).
