@@ -15,9 +15,11 @@ spares:
 	python3 scripts/check_spares.py --def $(ROUTED_DEF) $(foreach lef,$(ROUTE_LEFS),--lef $(lef))
 
 # sign-off's power of each instance, by group of cells
+# POWER_NETLIST names the routed netlist of the same layout, which gives the spares their share of the clock tree.
 POWER_REPORT ?= build/signoff/retry_decoder/power/instances.tsv
+POWER_NETLIST ?=
 power_groups:
-	python3 scripts/power_groups.py $(POWER_REPORT)
+	python3 scripts/power_groups.py $(POWER_REPORT) $(if $(POWER_NETLIST),--netlist $(POWER_NETLIST))
 
 # each check must fail on its bad input, with its own message
 checks_cases_tables:
@@ -119,17 +121,65 @@ checks_cases_tables:
 	python3 scripts/check_scan_share.py --netlist $(CHECK_CASES)/scan_share_spares.v \
 	  --chains $(CHECK_CASES)/scan_shift_small.rpt > $(CHECKS_BUILD)/cases/scan_share_spares.txt
 	grep "^spare flops left out of the share: 2 " $(CHECKS_BUILD)/cases/scan_share_spares.txt
+	python3 scripts/power_groups.py $(CHECK_CASES)/power_spares.tsv > $(CHECKS_BUILD)/cases/power_spares_own.txt
+	grep "^spares  *11  *0.32$$" $(CHECKS_BUILD)/cases/power_spares_own.txt
+	grep "^total  *23  *3.55$$" $(CHECKS_BUILD)/cases/power_spares_own.txt
+	grep "^spares' share of the clock tree: left out" $(CHECKS_BUILD)/cases/power_spares_own.txt
+	python3 scripts/power_groups.py $(CHECK_CASES)/power_spares.tsv --netlist $(CHECK_CASES)/power_spares.v \
+	  > $(CHECKS_BUILD)/cases/power_spares_tree.txt
+	grep "^spares  *14  *1.03$$" $(CHECKS_BUILD)/cases/power_spares_tree.txt
+	grep "^clock buffers  *4  *1.60$$" $(CHECKS_BUILD)/cases/power_spares_tree.txt
+	grep "^total  *23  *3.55$$" $(CHECKS_BUILD)/cases/power_spares_tree.txt
+	grep "^spares' share of the clock tree: 0.71 mW of the spares row, from 3 clock buffers" \
+	  $(CHECKS_BUILD)/cases/power_spares_tree.txt
+	grep "^  0.10 mW of it is an estimate by sink count" $(CHECKS_BUILD)/cases/power_spares_tree.txt
+	python3 scripts/expect_failure.py --message "clkbuf_2_1_clk of the netlist has no row" -- \
+	  python3 scripts/power_groups.py $(CHECK_CASES)/power_spares_stale.tsv --netlist $(CHECK_CASES)/power_spares.v
+	python3 scripts/expect_failure.py --message "spare_g004_flop_0 of $(CHECK_CASES)/power_spares_stale.tsv is not in the netlist" -- \
+	  python3 scripts/power_groups.py $(CHECK_CASES)/power_spares_stale.tsv --netlist $(CHECK_CASES)/power_spares.v
+	python3 scripts/check_port_buffers.py --netlist $(CHECK_CASES)/port_buffers_good.v
+	python3 scripts/expect_failure.py --message "input ports that drive a cell other than a port buffer (1): smp_data[1] at hold7/A" -- \
+	  python3 scripts/check_port_buffers.py --netlist $(CHECK_CASES)/port_buffers_hold.v
+	python3 scripts/expect_failure.py --message "output ports not driven by a port buffer (1): dec_data[0] at _13_/Y" -- \
+	  python3 scripts/check_port_buffers.py --netlist $(CHECK_CASES)/port_buffers_output.v
+	python3 scripts/expect_failure.py --message "output ports that reach other cells beside their port buffer (1): dec_valid" -- \
+	  python3 scripts/check_port_buffers.py --netlist $(CHECK_CASES)/port_buffers_output.v
+	python3 scripts/expect_failure.py --message "input ports that reach no cell (1): smp_data[1]" -- \
+	  python3 scripts/check_port_buffers.py --netlist $(CHECK_CASES)/port_buffers_open.v
+	python3 scripts/expect_failure.py --message "output ports without a net (1): dec_valid" -- \
+	  python3 scripts/check_port_buffers.py --netlist $(CHECK_CASES)/port_buffers_open.v
+	python3 scripts/expect_failure.py --message "ports of the module header without a direction (1): scan_en" -- \
+	  python3 scripts/check_port_buffers.py --netlist $(CHECK_CASES)/port_buffers_open.v
+	python3 scripts/expect_failure.py --message "clock ports that are not inputs of the netlist (1): core_clk" -- \
+	  python3 scripts/check_port_buffers.py --netlist $(CHECK_CASES)/port_buffers_good.v --clocks clk,core_clk
+	python3 scripts/expect_failure.py --message "input ports listed as unread that reach a cell (1): smp_data[0]" -- \
+	  python3 scripts/check_port_buffers.py --netlist $(CHECK_CASES)/port_buffers_good.v --unread $(CHECK_CASES)/port_buffers_unread.tsv
+	python3 scripts/expect_failure.py --message "listed unread ports that are not inputs of the netlist (1): s_axi_wdata[22]" -- \
+	  python3 scripts/check_port_buffers.py --netlist $(CHECK_CASES)/port_buffers_good.v --unread $(CHECK_CASES)/port_buffers_unread.tsv
+	python3 scripts/expect_failure.py --message "port_buffers_no_ports.v declares no ports" -- \
+	  python3 scripts/check_port_buffers.py --netlist $(CHECK_CASES)/port_buffers_no_ports.v
+	python3 scripts/expect_failure.py --message "clkbuf_gated has a connection by order" -- \
+	  python3 scripts/check_port_buffers.py --netlist $(CHECK_CASES)/clock_gating_by_order.v
+	python3 scripts/compare_port_slacks.py --repair $(CHECK_CASES)/port_slacks_repair.tsv \
+	  --single $(CHECK_CASES)/port_slacks_slow.tsv $(CHECK_CASES)/port_slacks_fast.tsv > /dev/null
+	python3 scripts/expect_failure.py --message "sample_ready: setup slow reads 72.51 ps in the repair and 54.60 ps alone" -- \
+	  python3 scripts/compare_port_slacks.py --repair $(CHECK_CASES)/port_slacks_one_reference.tsv \
+	  --single $(CHECK_CASES)/port_slacks_slow.tsv $(CHECK_CASES)/port_slacks_fast.tsv
 
 CHECK_NETLIST ?= $(FLOW_OUT)/stitched.v
 CHECK_CHAINS ?= $(FLOW_OUT)/scan_chains.rpt
 
-.PHONY: clock_gating scan_share
+.PHONY: clock_gating scan_share port_buffers
 
 clock_gating:
 	python3 scripts/check_clock_gating.py --netlist $(CHECK_NETLIST)
 
 scan_share:
 	python3 scripts/check_scan_share.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS)
+
+# routed netlists only, since placement leaves the scan ports to the clock tree stage
+port_buffers:
+	python3 scripts/check_port_buffers.py --netlist $(CHECK_NETLIST) --unread scripts/unread_inputs.tsv
 
 # the abstract against the routed DEF, and its bad cases
 ROUTED_LEF ?= build/route/views/retry_decoder.lef

@@ -26,6 +26,7 @@ class Netlist:
             raise NetlistError(f"no netlist {path}")
         self.path = path
         self.ports = {}
+        self.header = []
         self.instances = {}
         self.drivers = {}
         self.loads = {}
@@ -58,7 +59,9 @@ class Netlist:
         if not words:
             return
         head = words[0]
-        if head in ("input", "output", "inout"):
+        if head == "module":
+            self.header = [plain(word) for word in words[2:] if word not in ("(", ")", ",")]
+        elif head in ("input", "output", "inout"):
             self.declare(head, words[1:])
         elif head == "assign":
             if "=" not in words:
