@@ -4,6 +4,8 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/summary.tcl
 source $::env(FLOW_DIR)/hold.tcl
 source $::env(FLOW_DIR)/notch.tcl
+source $::env(FLOW_DIR)/port_buffers.tcl
+source $::env(FLOW_DIR)/port_budgets.tcl
 set started [clock seconds]
 read_db $results/route.odb
 set ::clock_tree_built 1
@@ -20,19 +22,20 @@ set reports $results/reports
 # The parasitics come from flow/extract.tcl, which extracts as sign-off does. The router's own extraction read
 # the clock trunks up to a tenth light and the SRAM clock pins up to 12 ps early, so it is not used here.
 # The constraints follow the parasitics, since the port budgets refer to a register that is chosen by its clock
-# arrival when they are read. Both corners are loaded for the repair, so that register can still differ from
-# sign-off's, which times a corner at a time: the sample inputs' hold then reads up to 2 ps better here than
-# there, within the hold margin. The final timing in flow/eco_timing.tcl takes a corner a session.
+# arrival when they are read. Both corners are loaded for the repair, so each -max budget refers to the register
+# that a session of the slow corner takes and each -min budget to that of the fast corner (flow/port_budgets.tcl).
 foreach corner $corners {
   read_spef -corner $corner $results/route.spef
 }
+budgets_per_corner slow fast
 read_sdc $::env(SDC_FILE)
 foreach corner $corners {
   read_spef -corner $corner $results/route.spef
 }
+write_port_slacks $reports/repair_ports.tsv $corners
+note_summary eco "port nets kept from repairs: [keep_port_nets]"
 # The block keeps 20 ps of setup and 10 ps of hold at sign-off, since flat timing at the top reads hold inside
-# it up to 6 ps worse. The cells that the round adds are judged on estimated wires, and the port budgets on a
-# register of both corners, so hold is repaired to 12 ps.
+# it up to 6 ps worse. The cells that the round adds are judged on estimated wires, so hold is repaired to 12 ps.
 set setup_margin 25
 set hold_margin 12
 set misses 0

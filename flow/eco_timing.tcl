@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/settings.tcl
 set corners [list $::env(TIMING_CORNER)]
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/summary.tcl
+source $::env(FLOW_DIR)/port_budgets.tcl
 read_db $results/final.odb
 set ::clock_tree_built 1
 source $platform/setRC.tcl
@@ -26,6 +27,8 @@ if {$corner eq "slow"} {
 } else {
   report_checks -path_delay min -group_path_count 5 > $reports/final_hold.rpt
 }
+
+write_port_slacks $reports/final_ports_$corner.tsv $corners
 
 # shift paths too
 unset_case_analysis [get_ports scan_en]
