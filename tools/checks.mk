@@ -73,7 +73,7 @@ checks_placed:
 
 checks_routed:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k vt_mix spares scan_shift bank_report clock_skew clock_gating scan_share \
-	  lef_check liberty_check CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) CHECK_NETLIST=$(ROUTED_NETLIST) \
+	  port_buffers lef_check liberty_check CHECK_DEF=$(ROUTED_DEF) CHECK_SPEF=$(ROUTED_SPEF) CHECK_NETLIST=$(ROUTED_NETLIST) \
 	  CHECKS_BUILD=$(CHECKS_BUILD)/routed
 
 # The ten worst endpoints, timed on the netlist and parasitics that sign-off read, one session per mode and

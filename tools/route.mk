@@ -17,7 +17,7 @@ spare_cells: $(ROUTE_BUILD)/spares.odb
 cts: $(ROUTE_BUILD)/cts.odb
 groute: $(ROUTE_BUILD)/groute.odb
 droute: $(ROUTE_BUILD)/route.odb
-eco: $(ROUTE_BUILD)/final.def $(ROUTE_BUILD)/reports/final_hold.rpt
+eco: $(ROUTE_BUILD)/final.def $(ROUTE_BUILD)/reports/final_hold.rpt $(ROUTE_BUILD)/reports/port_budgets.rpt
 gds: $(ROUTE_BUILD)/final.gds
 views: $(foreach corner,$(ROUTE_CORNERS),$(ROUTE_VIEWS)/$(DESIGN_TOP)_$(corner).lib $(ROUTE_VIEWS)/$(DESIGN_TOP)_$(corner).spef) \
   $(foreach kind,v lef,$(ROUTE_VIEWS)/$(DESIGN_TOP).$(kind)) $(foreach mode,func shift,$(ROUTE_VIEWS)/$(DESIGN_TOP)_$(mode).sdc)
@@ -59,7 +59,8 @@ $(ROUTE_BUILD)/route.spef: $(ROUTE_STAMPS)/route_spef.sha
 	$(ROUTE_ENV) EXTRACT_DEF=$(ROUTE_BUILD)/route.def EXTRACT_SPEF=$@ $(ROUTE_EXTRACT) flow/extract.tcl \
 	  > $(ROUTE_LOGS)/extract_route.log 2>&1 || { tail -20 $(ROUTE_LOGS)/extract_route.log; exit 1; }
 
-$(eval $(call content_stamp,$(ROUTE_STAMPS)/eco.sha,$(ROUTE_BUILD)/route.odb $(ROUTE_BUILD)/route.spef flow/eco.tcl flow/notch.tcl tools/hooks/eco.tcl))
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/eco.sha,$(ROUTE_BUILD)/route.odb $(ROUTE_BUILD)/route.spef flow/eco.tcl flow/notch.tcl \
+  flow/port_buffers.tcl flow/port_budgets.tcl constraints/func.sdc tools/hooks/eco.tcl))
 $(ROUTE_BUILD)/final.def: $(ROUTE_STAMPS)/eco.sha
 	$(ROUTE_ENV) $(ROUTE_PNR) flow/eco.tcl > $(ROUTE_LOGS)/eco.log 2>&1 || { tail -20 $(ROUTE_LOGS)/eco.log; exit 1; }
 
@@ -68,13 +69,27 @@ $(ROUTE_BUILD)/final.spef: $(ROUTE_STAMPS)/final_spef.sha
 	$(ROUTE_ENV) EXTRACT_DEF=$(ROUTE_BUILD)/final.def EXTRACT_SPEF=$@ $(ROUTE_EXTRACT) flow/extract.tcl \
 	  > $(ROUTE_LOGS)/extract_final.log 2>&1 || { tail -20 $(ROUTE_LOGS)/extract_final.log; exit 1; }
 
-$(eval $(call content_stamp,$(ROUTE_STAMPS)/eco_timing.sha,$(ROUTE_BUILD)/final.def $(ROUTE_BUILD)/final.spef constraints/func.sdc flow/eco_timing.tcl tools/hooks/timing.tcl))
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/eco_timing.sha,$(ROUTE_BUILD)/final.def $(ROUTE_BUILD)/final.spef constraints/func.sdc flow/eco_timing.tcl flow/port_budgets.tcl tools/hooks/timing.tcl))
 $(ROUTE_BUILD)/reports/final_hold.rpt: $(ROUTE_STAMPS)/eco_timing.sha
 	for corner in slow fast; do \
 	  $(ROUTE_ENV) TIMING_CORNER=$$corner $(ROUTE_PNR) flow/eco_timing.tcl > $(ROUTE_LOGS)/eco_timing_$$corner.log 2>&1 \
 	    || { tail -20 $(ROUTE_LOGS)/eco_timing_$$corner.log; exit 1; }; \
 	done
 	@grep -E '^(droute|eco) ' $(ROUTE_BUILD)/summary.txt
+
+# The repair's view of the port budgets, with both corners loaded, against sessions of one corner on the same
+# routed database; the final timing's figures stand beside them.
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/route_ports.sha,$(ROUTE_BUILD)/route.def $(ROUTE_BUILD)/route.spef constraints/func.sdc flow/port_timing.tcl flow/port_budgets.tcl tools/hooks/timing.tcl))
+$(ROUTE_BUILD)/reports/route_ports_%.tsv: $(ROUTE_STAMPS)/route_ports.sha
+	$(ROUTE_ENV) TIMING_CORNER=$* TIMING_DB=$(ROUTE_BUILD)/route.odb TIMING_SPEF=$(ROUTE_BUILD)/route.spef PORTS_TSV=$@ \
+	  $(ROUTE_PNR) flow/port_timing.tcl > $(ROUTE_LOGS)/route_ports_$*.log 2>&1 || { tail -20 $(ROUTE_LOGS)/route_ports_$*.log; exit 1; }
+
+$(ROUTE_BUILD)/reports/port_budgets.rpt: $(ROUTE_BUILD)/final.def $(ROUTE_BUILD)/reports/final_hold.rpt \
+  $(foreach corner,slow fast,$(ROUTE_BUILD)/reports/route_ports_$(corner).tsv) scripts/compare_port_slacks.py
+	python3 scripts/compare_port_slacks.py --repair $(ROUTE_BUILD)/reports/repair_ports.tsv \
+	  --single $(foreach corner,slow fast,$(ROUTE_BUILD)/reports/route_ports_$(corner).tsv) \
+	  --final $(foreach corner,slow fast,$(ROUTE_BUILD)/reports/final_ports_$(corner).tsv) --summary $@.new
+	mv $@.new $@
 
 $(eval $(call content_stamp,$(ROUTE_STAMPS)/gds.sha,$(ROUTE_BUILD)/final.def scripts/merge_gds.py))
 $(ROUTE_BUILD)/final.gds: $(ROUTE_STAMPS)/gds.sha
