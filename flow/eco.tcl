@@ -7,7 +7,12 @@ source $::env(FLOW_DIR)/notch.tcl
 source $::env(FLOW_DIR)/port_buffers.tcl
 source $::env(FLOW_DIR)/port_budgets.tcl
 set started [clock seconds]
-read_db $results/route.odb
+
+# Two rounds: the first repairs the routed database and gives spare slack back, the second repairs what the
+# first left under the margins once its own cells are extracted.
+set round $::env(ECO_ROUND)
+lassign [dict get {1 {route eco eco} 2 {eco final eco2}} $round] input output stage
+read_db $results/$input.odb
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 set_dont_use $dont_use
@@ -25,15 +30,15 @@ set reports $results/reports
 # arrival when they are read. Both corners are loaded for the repair, so each -max budget refers to the register
 # that a session of the slow corner takes and each -min budget to that of the fast corner (flow/port_budgets.tcl).
 foreach corner $corners {
-  read_spef -corner $corner $results/route.spef
+  read_spef -corner $corner $results/$input.spef
 }
 budgets_per_corner slow fast
 read_sdc $::env(SDC_FILE)
 foreach corner $corners {
-  read_spef -corner $corner $results/route.spef
+  read_spef -corner $corner $results/$input.spef
 }
-write_port_slacks $reports/repair_ports.tsv $corners
-note_summary eco "port nets kept from repairs: [keep_port_nets]"
+write_port_slacks $reports/${stage}_repair_ports.tsv $corners
+note_summary $stage "port nets kept from repairs: [keep_port_nets]"
 # The block keeps 20 ps of setup and 10 ps of hold at sign-off, since flat timing at the top reads hold inside
 # it up to 6 ps worse. The cells that the round adds are judged on estimated wires, so hold is repaired to 12 ps.
 set setup_margin 25
@@ -67,8 +72,8 @@ foreach corner $corners {
 set_case_analysis 0 [get_ports scan_en]
 
 # repair round on the routed database
-# The round always runs, since it also gives spare slack back as smaller and slower cells. Fillers come out so
-# repair cells find room. Nets whose cells moved or changed lose their wires at the end of
+# The first round always runs, since it also gives spare slack back as smaller and slower cells. Fillers come
+# out so repair cells find room. Nets whose cells moved or changed lose their wires at the end of
 # the incremental global route, and the detailed router routes them again beside the standing wires.
 remove_fillers
 global_route -start_incremental
@@ -76,7 +81,9 @@ unset_case_analysis [get_ports scan_en]
 set limit_margin 10
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -recover_power 100 -setup_margin $setup_margin -hold_margin $hold_margin
+if {$round == 1} {
+  repair_timing -recover_power 100 -setup_margin $setup_margin -hold_margin $hold_margin
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 # Power recovery can size the driver of a long net down past the slew limit: on run 10 a BUFx12f into two SRAM
@@ -89,17 +96,17 @@ global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 set notch [block_notch]
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $reports/eco_drc.rpt {*}$route_options
+  -output_drc $reports/${stage}_drc.rpt {*}$route_options
 restore_notch $notch
-note_summary eco "router markers [marker_count $reports/eco_drc.rpt]"
+note_summary $stage "router markers [marker_count $reports/${stage}_drc.rpt]"
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
-note_summary eco "corners and clocks under the margins: $misses, limit violations: $limit_misses"
-write_db $results/final.odb
-write_def $results/final.def
+note_summary $stage "corners and clocks under the margins: $misses, limit violations: $limit_misses"
+write_db $results/$output.odb
+write_def $results/$output.def
 
 # The final timing follows in flow/eco_timing.tcl, on the extraction of final.def.
 set bare [bare_ports]
-note_summary eco "ports without a buffer of their own: [llength $bare] [lrange $bare 0 9]"
-note_summary eco "cells [cell_count], area [format %.1f [cell_area]] um2, runtime [expr {[clock seconds] - $started}] s"
+note_summary $stage "ports without a buffer of their own: [llength $bare] [lrange $bare 0 9]"
+note_summary $stage "cells [cell_count], area [format %.1f [cell_area]] um2, runtime [expr {[clock seconds] - $started}] s"
