@@ -59,10 +59,20 @@ $(ROUTE_BUILD)/route.spef: $(ROUTE_STAMPS)/route_spef.sha
 	$(ROUTE_ENV) EXTRACT_DEF=$(ROUTE_BUILD)/route.def EXTRACT_SPEF=$@ $(ROUTE_EXTRACT) flow/extract.tcl \
 	  > $(ROUTE_LOGS)/extract_route.log 2>&1 || { tail -20 $(ROUTE_LOGS)/extract_route.log; exit 1; }
 
-$(eval $(call content_stamp,$(ROUTE_STAMPS)/eco.sha,$(ROUTE_BUILD)/route.odb $(ROUTE_BUILD)/route.spef flow/eco.tcl flow/notch.tcl \
-  flow/port_buffers.tcl flow/port_budgets.tcl constraints/func.sdc tools/hooks/eco.tcl))
-$(ROUTE_BUILD)/final.def: $(ROUTE_STAMPS)/eco.sha
-	$(ROUTE_ENV) $(ROUTE_PNR) flow/eco.tcl > $(ROUTE_LOGS)/eco.log 2>&1 || { tail -20 $(ROUTE_LOGS)/eco.log; exit 1; }
+# two ECO rounds, the second on the extraction of the first
+ECO_INPUTS := flow/eco.tcl flow/notch.tcl flow/port_buffers.tcl flow/port_budgets.tcl constraints/func.sdc tools/hooks/eco.tcl
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/eco.sha,$(ROUTE_BUILD)/route.odb $(ROUTE_BUILD)/route.spef $(ECO_INPUTS)))
+$(ROUTE_BUILD)/eco.def: $(ROUTE_STAMPS)/eco.sha
+	$(ROUTE_ENV) ECO_ROUND=1 $(ROUTE_PNR) flow/eco.tcl > $(ROUTE_LOGS)/eco.log 2>&1 || { tail -20 $(ROUTE_LOGS)/eco.log; exit 1; }
+
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/eco_spef.sha,$(ROUTE_BUILD)/eco.def flow/extract.tcl))
+$(ROUTE_BUILD)/eco.spef: $(ROUTE_STAMPS)/eco_spef.sha
+	$(ROUTE_ENV) EXTRACT_DEF=$(ROUTE_BUILD)/eco.def EXTRACT_SPEF=$@ $(ROUTE_EXTRACT) flow/extract.tcl \
+	  > $(ROUTE_LOGS)/extract_eco.log 2>&1 || { tail -20 $(ROUTE_LOGS)/extract_eco.log; exit 1; }
+
+$(eval $(call content_stamp,$(ROUTE_STAMPS)/eco2.sha,$(ROUTE_BUILD)/eco.def $(ROUTE_BUILD)/eco.spef $(ECO_INPUTS)))
+$(ROUTE_BUILD)/final.def: $(ROUTE_STAMPS)/eco2.sha
+	$(ROUTE_ENV) ECO_ROUND=2 $(ROUTE_PNR) flow/eco.tcl > $(ROUTE_LOGS)/eco2.log 2>&1 || { tail -20 $(ROUTE_LOGS)/eco2.log; exit 1; }
 
 $(eval $(call content_stamp,$(ROUTE_STAMPS)/final_spef.sha,$(ROUTE_BUILD)/final.def flow/extract.tcl))
 $(ROUTE_BUILD)/final.spef: $(ROUTE_STAMPS)/final_spef.sha
@@ -75,7 +85,7 @@ $(ROUTE_BUILD)/reports/final_hold.rpt: $(ROUTE_STAMPS)/eco_timing.sha
 	  $(ROUTE_ENV) TIMING_CORNER=$$corner $(ROUTE_PNR) flow/eco_timing.tcl > $(ROUTE_LOGS)/eco_timing_$$corner.log 2>&1 \
 	    || { tail -20 $(ROUTE_LOGS)/eco_timing_$$corner.log; exit 1; }; \
 	done
-	@grep -E '^(droute|eco) ' $(ROUTE_BUILD)/summary.txt
+	@grep -E '^(droute|eco|eco2) ' $(ROUTE_BUILD)/summary.txt
 
 # The repair's view of the port budgets, with both corners loaded, against sessions of one corner on the same
 # routed database; the final timing's figures stand beside them.
@@ -84,9 +94,9 @@ $(ROUTE_BUILD)/reports/route_ports_%.tsv: $(ROUTE_STAMPS)/route_ports.sha
 	$(ROUTE_ENV) TIMING_CORNER=$* TIMING_DB=$(ROUTE_BUILD)/route.odb TIMING_SPEF=$(ROUTE_BUILD)/route.spef PORTS_TSV=$@ \
 	  $(ROUTE_PNR) flow/port_timing.tcl > $(ROUTE_LOGS)/route_ports_$*.log 2>&1 || { tail -20 $(ROUTE_LOGS)/route_ports_$*.log; exit 1; }
 
-$(ROUTE_BUILD)/reports/port_budgets.rpt: $(ROUTE_BUILD)/final.def $(ROUTE_BUILD)/reports/final_hold.rpt \
+$(ROUTE_BUILD)/reports/port_budgets.rpt: $(ROUTE_BUILD)/eco.def $(ROUTE_BUILD)/reports/final_hold.rpt \
   $(foreach corner,slow fast,$(ROUTE_BUILD)/reports/route_ports_$(corner).tsv) scripts/compare_port_slacks.py
-	python3 scripts/compare_port_slacks.py --repair $(ROUTE_BUILD)/reports/repair_ports.tsv \
+	python3 scripts/compare_port_slacks.py --repair $(ROUTE_BUILD)/reports/eco_repair_ports.tsv \
 	  --single $(foreach corner,slow fast,$(ROUTE_BUILD)/reports/route_ports_$(corner).tsv) \
 	  --final $(foreach corner,slow fast,$(ROUTE_BUILD)/reports/final_ports_$(corner).tsv) --summary $@.new
 	mv $@.new $@

@@ -1,2 +1,5 @@
 lappend route_options -droute_time_limit 3600
 set_opt_config -close_reachable 1
+# The repairs time each input of a gate alone, as sign-off and the final timing do. With inputs that carry one
+# signal timed as switching together, the repair read the sample inputs' setup 15 ps worse (run 13).
+set_joint_inputs 0
