@@ -125,9 +125,11 @@ def main():
     # ungated groups against the table
     members, unlisted = sort_into_groups(ungated, rows)
     print(f"ungated registers by listed group ({args.groups}):")
+    # Cells that the layout adds, such as the lockup latches, lie outside the RTL's units, and whether they take a
+    # gated clock depends on the scan order, so their group may be empty.
     for text, _, reason in rows:
         print(f"  {len(members[text]):>5}  {text}  ({reason})")
-        if not members[text]:
+        if not members[text] and text.startswith("u_"):
             failures.append(f"the listed group {text} matches no ungated register")
     for name in unlisted:
         failures.append(f"ungated register {name} matches no listed group")
