@@ -18,6 +18,7 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set route_options {}
+set hold_options {}
 if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/eco.tcl]} {
   source $::env(FLOW_HOOKS)/eco.tcl
 }
@@ -85,7 +86,7 @@ if {$round == 1} {
   repair_timing -recover_power 100 -setup_margin $setup_margin -hold_margin $hold_margin
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $hold_margin {*}$hold_options
 # Power recovery can size the driver of a long net down past the slew limit: on run 10 a BUFx12f into two SRAM
 # pins became a BUFx2 at 335 ps against 320 at SS. The limits are therefore repaired once more after it.
 unset_case_analysis [get_ports scan_en]
