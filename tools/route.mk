@@ -60,7 +60,7 @@ $(ROUTE_BUILD)/route.spef: $(ROUTE_STAMPS)/route_spef.sha
 	  > $(ROUTE_LOGS)/extract_route.log 2>&1 || { tail -20 $(ROUTE_LOGS)/extract_route.log; exit 1; }
 
 # two ECO rounds, the second on the extraction of the first
-ECO_INPUTS := flow/eco.tcl flow/notch.tcl flow/port_buffers.tcl flow/port_budgets.tcl constraints/func.sdc tools/hooks/eco.tcl
+ECO_INPUTS := flow/eco.tcl flow/hold.tcl flow/notch.tcl flow/port_buffers.tcl flow/port_budgets.tcl constraints/func.sdc tools/hooks/eco.tcl
 $(eval $(call content_stamp,$(ROUTE_STAMPS)/eco.sha,$(ROUTE_BUILD)/route.odb $(ROUTE_BUILD)/route.spef $(ECO_INPUTS)))
 $(ROUTE_BUILD)/eco.def: $(ROUTE_STAMPS)/eco.sha
 	$(ROUTE_ENV) ECO_ROUND=1 $(ROUTE_PNR) flow/eco.tcl > $(ROUTE_LOGS)/eco.log 2>&1 || { tail -20 $(ROUTE_LOGS)/eco.log; exit 1; }
