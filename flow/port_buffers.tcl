@@ -12,6 +12,7 @@ proc buffer_ports_kept {skipped} {
     if {[lsearch -exact [lmap pattern $skipped {string match $pattern $name}] 1] >= 0} continue
     # a port that already meets a buffer of synthesis or repair gets one of its own all the same
     set terms [$net getITerms]
+    if {[llength $terms] == 0} continue
     if {[llength $terms] == 1 && [string match port_buffer_* [[[lindex $terms 0] getInst] getName]]} continue
 
     # the port keeps a net of its own name, so that a netlist written from the layout has no second driver on it
