@@ -82,13 +82,14 @@ unset_case_analysis [get_ports scan_en]
 set limit_margin 10
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 set_case_analysis 0 [get_ports scan_en]
-# Power recovery takes back all of its changes when setup misses the margin afterwards, as on a layout that
-# came in 13 ps under it, so setup is repaired to the margin before recovery as well.
-repair_timing -setup -setup_margin $setup_margin
+# Power recovery takes back all of its changes when setup ends under the margin, which it did on a layout that
+# came in at +26 ps and lost 5 ps in the recovery's last step. The first round therefore repairs setup to 10 ps
+# over the margin before recovery, as run 12 came in at +36 ps.
 if {$round == 1} {
+  repair_timing -setup -setup_margin [expr {$setup_margin + 10}]
   repair_timing -recover_power 100 -setup_margin $setup_margin -hold_margin $hold_margin
-  repair_timing -setup -setup_margin $setup_margin
 }
+repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin {*}$hold_options
 # Power recovery can size the driver of a long net down past the slew limit: on run 10 a BUFx12f into two SRAM
 # pins became a BUFx2 at 335 ps against 320 at SS. The limits are therefore repaired once more after it.
