@@ -158,3 +158,17 @@ uncertainty of the specification. Before the clock tree, clocks are ideal.
      - 20,532 (314 spares)
      - :doc:`run12_spares`
 
+   * - 13
+     - 7ab123d
+     - every port buffered, its net kept from repairs; ECO repairs with
+       each corner's port budgets, in two rounds, hold cells only under the
+       margin
+     - +25.5 (flow, one corner a session)
+     - 0
+     - +12.0 (FF, flow)
+     - 2,221 congested regions after the global-route repair
+     - no router marker, no slew or capacitance violation on the final
+       extraction
+     - 128,463 (2,762 spares)
+     - 20,329 (320 spares)
+     - :doc:`run13_ports`

@@ -1,0 +1,302 @@
+Run 13: port buffers and the ECO's view of the port budgets, toward release 1.2
+================================================================================
+
+Run 12 left three weaknesses in the layout of 1.2. The ECO's hold repair
+had put cells between some sample inputs and their port buffers, the ECO's
+repairs timed the port budgets against another register than sign-off
+does, and the power of the spares had not been measured. Run 13 is the
+layout built at commit 7ab123d from the RTL, outline and pins of run 12.
+The trial builds A to G started from the same synthesis and floorplan.
+
+Port buffers
+------------
+
+``scripts/check_port_buffers.py`` reads the routed netlist and requires
+every input port but the clocks to drive the A pin of its own port buffer
+alone, and every output port to be driven by the Y pin of its own port
+buffer alone. On run 12's netlist it failed on 11 ports:
+
+.. code-block:: text
+
+   FAIL output ports not driven by a port buffer (3): s_axi_rresp[0] at _3423_/Y (BUFx2_ASAP7_75t_L),
+        s_axi_rresp[1] at _3424_/Y (BUFx2_ASAP7_75t_L), scan_out[3] at load_slew20103/Y (BUFx2_ASAP7_75t_L)
+   FAIL input ports that drive a cell other than a port buffer (8): smp_data[2] at hold21541/A (BUFx2_ASAP7_75t_L),
+        smp_data[8] at hold25741/A (BUFx4_ASAP7_75t_L), smp_data[11] at hold23605/A (HB1xp67_ASAP7_75t_L), ...
+   port buffer check failed, ports at fault: 11 (133 input and 118 output ports checked, of the inputs 10 listed
+        as unread, clocks left out: clk and axi_clk)
+
+The ECO's hold repair had buffered the net between eight sample inputs and
+their port buffers (six delay cells and two buffers, where the flow's own
+summary named only the six delay cells). The three outputs had never had a
+port buffer: the flow gave one only to a port whose net reached a cell
+that was not a buffer, and these were driven by a buffer of synthesis
+(``s_axi_rresp`` is a copy of ``s_axi_bresp``) or of repair.
+
+Fix, in ``flow/port_buffers.tcl``:
+
+* Every signal port but the clocks gets a port buffer, unless its net
+  reaches only its own port buffer already, or no cell at all (the ten
+  inputs that the RTL leaves unread, listed in
+  ``scripts/unread_inputs.tsv``).
+* The net between each port and its buffer is marked dont_touch, so every
+  repair from placement on works behind the buffer. The ECO counts these
+  nets again: 241 in run 13.
+
+Repair's view of the port budgets
+---------------------------------
+
+The constraints refer each port budget to the register whose clock arrival
+lies nearest the mean, chosen when they are read. With both corners
+loaded, as in the ECO's repairs, that is the register nearest both means.
+Timed so, run 12's final layout read the setup of the decoded outputs
+18 ps better than a session of the slow corner alone:
+
+.. code-block:: text
+
+   group          check          repair  one corner
+   sample_ready   setup slow      72.51       54.60
+   decoded_out    setup slow      92.47       74.56
+   scan_out       setup slow     201.43      193.72
+
+``flow/port_budgets.tcl`` now refers each ``-max`` budget in the repair
+session to the register that a slow session takes, and each ``-min``
+budget to the one that a fast session takes. The timer applies a ``-min``
+budget to late paths too, which is harmless where the ``-max`` budget is
+larger, but the reset budgets of 0 for both sides read 5 ps worse in trial
+A. A budget without ``-max`` or ``-min`` therefore keeps the slow
+register alone; only the resets have one, and their hold is false. In
+trial C the repair read the sample inputs' setup 15 ps worse than a session
+of one corner, because the repair session timed the inputs of a gate that
+carry one signal as switching together, while sign-off and the final
+timing take each input alone. The ECO's hook now times them alone as well.
+
+``make route`` writes the repair's port slacks on the routed database
+(``eco_repair_ports.tsv``), times the same database a corner a session
+(``flow/port_timing.tcl``), and fails if setup at SS or hold at FF of any
+port group differs by more than 1 ps. Run 13:
+
+.. code-block:: text
+
+   group          check          repair  one corner    final
+   sample_in      setup slow     202.14      202.14    99.28
+   sample_in      hold fast       16.49       16.49    17.51
+   sample_ready   setup slow     156.12      156.12   111.14
+   sample_ready   hold fast       83.71       83.71    90.09
+   decoded_ready  setup slow      11.97       11.97    32.51
+   decoded_ready  hold fast       28.67       28.67    30.40
+   decoded_out    setup slow     150.90      150.90   125.18
+   decoded_out    hold fast       21.97       21.97    27.15
+   axi_in         setup slow     582.24      582.24   582.05
+   axi_in         hold fast       13.07       13.07    13.09
+   axi_out        setup slow     588.55      588.55   588.55
+   axi_out        hold fast       40.93       40.93    40.90
+   scan_in        setup slow     122.03      122.03   123.63
+   scan_in        hold fast       20.13       20.13    21.63
+   scan_out       setup slow     164.74      164.74   166.16
+   scan_out       hold fast       25.34       25.34    26.64
+   reset          setup slow      59.00       59.00    60.81
+   reset          hold fast           -           -        -
+   9 port groups agree within 1.0 ps
+
+The repair's columns are read before it changes anything, beside sessions
+of one corner on the same database; the final column is the final timing
+of the layout after both ECO rounds. The repair's hold at SS and setup at
+FF refer to the other corner's register and are not compared.
+
+The tree and global-route stages still repair with one register for both
+corners. Their timing is an estimate before routing, and the ECO repairs
+the routed layout.
+
+Two ECO rounds
+--------------
+
+Trial A repaired hold to 12.8 ps on the ECO's own view, and the final
+extraction read +1.0 ps at FF at an SRAM write-data pin
+(``u_buffer[1].u_half[1]``, ``wd_in[222]``). The round judges the wires of
+its own hold buffers by estimate. The ECO now runs twice: the second round
+reads the first round's layout with its extraction, repairs the limits,
+setup and hold that lie under the margins, and routes the changed nets
+again. It gives no slack back.
+
+The router's hold repair also pads ends that meet the margin narrowly, for
+coupling that sign-off does not time: in trial D the second round added
+627 buffers although every end met hold by 14 ps. Both rounds now add hold
+cells only where the 12 ps margin is missed.
+
+Power recovery
+--------------
+
+Trial F came into the ECO with setup at +12 ps at SS, under the 25 ps
+margin, since its routing differed from run 12's (+15.1 ps after detailed
+routing against +35.7) and the decoded-stream input's budget now reads as
+sign-off reads it. The power recovery resized 12,030 cells and then took
+all of them back, because setup missed the margin afterwards:
+
+.. code-block:: text
+
+   Iter | Removed | Resized | Inserted | ... |    WNS   |    TNS     | Viol
+      0 |       0 |       0 |        0 | ... |   11.971 |      -14.1 |    2
+     3f |       0 |   12030 |        0 | ... |   22.435 |      -18.6 |   20
+  final |       0 |       0 |        0 | ... |   11.971 |        0.0 |    0
+
+The layout kept the cells that the tree and global-route repairs had moved
+to SLVT, 8.72% of the cells against 3.52% in run 12. In trial G the ECO
+repaired setup to the margin before the recovery: it came in at +26.3 ps,
+the recovery's last step left +21.0 ps, and all of its 12,044 changes were
+taken back again. Run 12 had come into the recovery at +35.7 ps. The first
+round now repairs setup to 10 ps over the margin before the recovery, which
+then kept 11,894 changes (5,690 to smaller cells, 5,071 to a slower Vt) and
+ended at +25.1 ps:
+
+.. code-block:: text
+
+   Iter | Removed | Resized | Inserted | ... |    WNS   |    TNS     | Viol
+      0 |       0 |       0 |        0 | ... |   35.965 |        0.0 |    0
+     3f |       0 |   11894 |        0 | ... |   25.067 |        0.0 |    0
+
+Trial builds
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - setup SS (ps)
+     - hold FF (ps)
+     - cells (spares)
+     - result
+   * - A
+     - port nets kept, budgets by corner, one ECO round
+     - +22.9
+     - +1.0
+     - 130,986 (2,708)
+     - hold missed at an SRAM pin; the reset budgets 5 ps apart
+   * - C
+     - every port buffered, two ECO rounds
+     - +25.9
+     - +14.1
+     - 132,197 (2,870)
+     - sample inputs' setup 15 ps apart (gate inputs timed together)
+   * - D
+     - gate inputs timed alone in the repair
+     - not timed
+     - not timed
+     - 132,073 (2,870)
+     - 627 padding buffers in the second round
+   * - E
+     - hold cells only where the margin is missed
+     - +25.9
+     - +12.1
+     - 128,164 (2,870)
+     - port buffers on the ten unread inputs
+   * - F
+     - unread inputs left without a buffer
+     - +26.3
+     - +12.1
+     - 128,491 (2,762)
+     - power recovery taken back in whole, SLVT 8.72%
+   * - G
+     - setup repaired to the margin before power recovery
+     - +26.2
+     - +12.1
+     - 128,491 (2,762)
+     - power recovery taken back in whole again
+   * - run 13
+     - setup repaired to 10 ps over the margin before power recovery
+     - +25.5
+     - +12.0
+     - 128,463 (2,762)
+     - every check below passes
+
+The figures are the flow's final timing, a corner a session. Trial B was
+stopped at its clock tree.
+
+Results
+-------
+
+.. list-table:: Run 13 against release 1.1 (run 11) and run 12, the flow's figures
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - run 12
+     - run 13
+   * - routed cells, spares apart
+     - 131,960
+     - 128,686
+     - 125,701 (128,463 with 2,762 spares)
+   * - cell area, spares apart
+     - 20,337.9 um2
+     - 20,218.5 um2
+     - 20,008.8 um2 (20,328.9 with 320.1 um2 of spares)
+   * - setup ``clk`` at SS, hold ``clk`` at FF
+     - +24.8 ps, +13.0 ps (both corners in one session)
+     - +24.2 ps, +12.3 ps
+     - +25.5 ps, +12.0 ps
+   * - hold ``axi_clk`` at FF
+     - not recorded
+     - +14.1 ps
+     - +12.4 ps
+   * - slew and capacitance violations on the final extraction
+     - 0
+     - 0
+     - 0
+   * - router markers
+     - 0
+     - 0
+     - 0
+   * - ports without a port buffer of their own
+     - not checked
+     - 11
+     - 0
+   * - LEF abstract
+     - unchanged from 1.0
+     - byte-identical to 1.1's
+     - byte-identical to 1.1's
+
+The spare stage placed 102 groups (100 in run 12), since the number added
+for reach follows the placement: 2,762 cells and 320.1 um2, 1.63% of the
+standard-cell area, every cell within 34.1 um of a group centre. The 204
+spare flops take their clock 304.4 to 336.6 ps after the ``clk`` port at
+SS.
+
+The project's checks on the routed layout passed (``make checks_routed``):
+SLVT 3.72% with the spares apart; every group of spares complete; the
+shift simulation of all eight chains (3,322 shifts); the per-bank report,
+with every bank at 3/4 read and 4/3 write edges, the worst read setup
++52.7 ps at SS (bank 7) and the worst write hold +12.3 ps at FF (bank 3);
+the clock skew check, the tree means 8.7 ps apart at SS; clock gating
+94.42% with 204 spare flops apart; scan share 24,510 of 24,510; the port
+buffers; the abstract's pins; and the timing models within 2.0 ps of flat
+timing. The routed netlist is equivalent to the RTL from reset (``make
+eqcheck_routed``).
+
+Trial patch
+-----------
+
+``eco/revision_01.patch`` was applied to run 13 as to run 12:
+
+.. code-block:: text
+
+   spares used                  1 spare_revision_0_high
+   cells added                  0
+   cells removed                0
+   cells resized                0
+   cells moved                  0
+   nets changed by the patch    2
+   nets whose wires differ      2 (2 of the patch, 0 others)
+   router markers               0
+   antenna violations           0
+   run time                     35 s (reading and checks 14 s, detailed route 9 s)
+
+Run 12's patch took 27 s with the same figures. The ID read of the
+patched netlist gave 0x5244_0101 and that of run 13's netlist 0x5244_0100,
+and run 13's netlist failed the read with the patched value
+(``make metal_change_sim``).
+
+Not run yet on run 13
+---------------------
+
+Sign-off's checks, the power of the spares among them, and sign-off's
+frozen check of the patched layout.
