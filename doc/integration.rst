@@ -128,6 +128,15 @@ lies where it lay in run 8, and the abstract is the same file as run 8's.
 The sample pins end on the notch's edge, and the ECO stage of run 9 ends
 with no router marker there or elsewhere.
 
+From run 13 on, every signal pin but ``clk``, ``axi_clk`` and the ten
+inputs that the RTL leaves unread (``s_axi_awprot[2:0]``,
+``s_axi_arprot[2:0]`` and ``s_axi_wdata[23:22]``, ``[31:30]``) meets one
+``BUFx4_ASAP7_75t_L`` of its own beside the pin. An input pin drives that
+buffer's A pin alone, and an output pin is driven by its Y pin alone, so
+every input presents the same load and every output the same driver. The
+unread inputs connect to no cell. ``make checks_routed`` holds the routed
+netlist to this.
+
 Clocks
 ------
 
