@@ -100,7 +100,11 @@ port group differs by more than 1 ps. Run 13:
 
 The repair's columns are read before it changes anything, beside sessions
 of one corner on the same database; the final column is the final timing
-of the layout after both ECO rounds. The repair's hold at SS and setup at
+of the layout after both ECO rounds. The second round found nothing under
+the margins and changed no cell, so its DEF equals the first round's and
+its view before repair is a view of the final layout. That view
+(``eco2_repair_ports.tsv``) equals the final timing in every group, to
+the hundredth of a ps. The repair's hold at SS and setup at
 FF refer to the other corner's register and are not compared.
 
 The tree and global-route stages still repair with one register for both
