@@ -23,7 +23,11 @@ specification's uncertainty, measured the power on the workload at TT and
 ran the testbench; the port timing, the worst slacks, the ``shift``
 figures, the power and the workload's cycle count below come from them. The
 clock check, the IR drop and the DRC deck come from the release run of
-a99b4e5 on the same layout, which failed only on one slew (release notes). Run 10 has the outline, grid, placement, pins and abstract of
+a99b4e5 on the same layout, which failed only on one slew (release notes).
+Release 1.1 (commit 9d9ae84) is run 11, run 10 with the ECO's limits
+repaired once more. Its release run passed with the same IR drop, a skew
+of 45.8 ps within ``clk``, 21.5 ps at the port registers and a worst clock
+slew of 39.6 ps. Run 10 has the outline, grid, placement, pins and abstract of
 run 9 (release 1.0, commit a7cd23e). After the clock tree its scan chains are
 put in order of clock leaf, hold is repaired with the library's delay cells,
 and the ECO stage times the routed layout on an extraction that equals
@@ -668,7 +672,7 @@ modelled as a 16 um square pad that feeds the M9 straps of its rail beneath
 it at points 4 um apart, with no drop above the pad. Every SRAM is modelled
 at 3 mW while accessed.
 
-.. list-table:: Static IR drop at TT (0.7 V), release run of run 10
+.. list-table:: Static IR drop at TT (0.7 V), release runs of run 10 and of release 1.1 (run 11)
    :header-rows: 1
 
    * - figure

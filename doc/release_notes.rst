@@ -163,7 +163,22 @@ fails on any slew or capacitance violation of the final extraction. The
 files above are those of run 11, rebuilt from the ECO on at commit e3421af
 (131,960 cells, 20,337.9 um2). Other figures of the table above come from
 run 10, whose placement, tree and routing before the ECO run 11 shares.
-The release run of run 11 has not been made, so 1.1 is not signed off.
+
+Release 1.1 is commit 9d9ae84. The release run of a clean checkout of it,
+which rebuilt the layout of run 11, gave SIGNOFF PASS, and its GDS, netlist
+and SPEF have the sizes and sums above:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 6031 s
+   PASS  slack        36 of 36 items passed, 6046 s
+   PASS  ir           2 of 2 items passed, 9465 s
+   PASS  routing      6 of 6 items passed, 12089 s
+   SIGNOFF PASS retry_decoder: 30 passed; not applicable: frozen, antenna, levels, faults
+
+It read setup +24.8 ps at SS and hold +10.9 ps at FF in both modes, the
+worst slew 285.2 ps against the 320 ps limit, an IR drop of 1.83% on VDD
+and 1.36% on VSS, and a port skew of at most 21.5 ps (``runs/``, run 11).
 
 Release 1.0
 -----------

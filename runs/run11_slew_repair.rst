@@ -75,3 +75,60 @@ and 11:
    all draws: 547 distinct windows
 
 The four draws cover 547 of the die's 1,426 windows (38%).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of 9d9ae84,
+which builds the layout of run 11, gave SIGNOFF PASS. The layout took
+18 minutes at four threads and sign-off 3 hours 22 minutes; the checkout
+was left as cloned. The rebuilt GDS, netlist and SPEF have the sizes and
+SHA-256 sums that the release notes give for 1.1.
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 157 s
+   PASS  mutants      2 of 2 items passed, 2843 s
+   PASS  rtl          7 of 7 items passed, 3693 s
+   PASS  electrical   13 of 13 items passed, 6031 s
+   PASS  slack        36 of 36 items passed, 6046 s
+   PASS  power        4 of 4 items passed, 6918 s
+   PASS  drc          3 of 3 items passed, 7304 s
+   PASS  lvs          7 of 7 items passed, 8900 s
+   PASS  ir           2 of 2 items passed, 9465 s
+   PASS  clocks       16 of 16 items passed, 11128 s
+   PASS  routing      6 of 6 items passed, 12089 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS retry_decoder: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The times are those at which each check ended. The figures that the
+recorded checks of run 10 did not have:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - setup and hold
+     - setup +24.8 ps at SS (``u_ldpc_decoder.inverse_coarse_q[2]`` to a
+       bank write-data register), hold +10.9 ps at FF (``smp_data[26]``),
+       in both modes; ``shift`` setup +51.6 ps at SS
+   * - electrical, worst slew
+     - 285.2 ps at SS (``rebuffer12260/Y``, limit 320), 0 pins over
+   * - electrical, worst capacitance
+     - 15.9 fF at FF (``u_ranker._11228_/Y``, limit 23.04), 0 pins over;
+       no port meets logic without a buffer
+   * - IR drop
+     - VDD 1.83% (12.8 mV, at the ranker's SRAM), VSS 1.36% (9.5 mV, at a
+       clock buffer near the notch's lower edge), limit 3%
+   * - clocks
+     - port skew at most 21.5 ps (``clk``, FF, limit 44.5 ps) and 1.6 ps
+       (``axi_clk``), clock-pin slew 39.6 ps at TT (limit 60)
+   * - power
+     - 117.58 mW on the workload, 57.58 mW set by the design
+   * - drawing check, default draw
+     - no marker outside the 16 rules that stock blocks break (272,914
+       markers in those), 286 of the die's 1,426 windows
+   * - LVS
+     - clean, the GDS's metal and vias traced to the cells' pins
