@@ -297,10 +297,83 @@ Trial patch
 Run 12's patch took 27 s with the same figures. The ID read of the
 patched netlist gave 0x5244_0101 and that of run 13's netlist 0x5244_0100,
 and run 13's netlist failed the read with the patched value
-(``make metal_change_sim``).
+(``make metal_change_sim``). Sign-off's frozen check of the patched layout
+against run 13 (``make metal_change_frozen``, 491 s) passed its four items,
+base layers, pins, pin order and outline, each with 0 changes, and counted
+1 cell added (the spare tie put into use) and 2 nets rerouted, as on
+run 12.
+
+Sign-off
+--------
+
+Sign-off's slack, electrical and power checks ran on run 13 with
+``--only`` and an output folder of their own, not as a release run. The
+frozen check above and the bench and early targets of a clean clone ran
+beside it:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 3473 s
+   PASS  slack        36 of 36 items passed, 3476 s
+   PASS  power        4 of 4 items passed, 4406 s
+   figures: power_mw=117.81 period_ns=0.889 setup_slack_ns=0.025672 hold_slack_ns=0.012038
+
+Setup is +25.7 ps at SS (a decoder lane input) and hold +12.0 ps at FF (a
+syndrome scan input) in both modes, ``shift`` setup +62.6 ps at SS, and the
+worst output hold +45.7 ps. The flow's final timing read +25.5 and
++12.0 ps. The worst slew is 269.4 ps against 320 ps, and no port meets
+logic without a buffer. The power on the workload is 117.81 mW, so the
+power set by the design is 57.81 mW, within the 58.1 mW that 1.2 allows
+(57.58 mW in 1.1).
+
+.. list-table:: Power by group (mW), ``make power_groups`` with the routed netlist
+   :header-rows: 1
+
+   * - group
+     - cells
+     - mW
+   * - clock buffers
+     - 685
+     - 9.87
+   * - clock gates
+     - 4,026
+     - 4.85
+   * - flip-flops
+     - 24,512
+     - 12.80
+   * - hold buffers
+     - 5,490
+     - 0.42
+   * - other buffers
+     - 27,750
+     - 6.51
+   * - logic
+     - 63,230
+     - 6.63
+   * - SRAM views
+     - 20
+     - 13.47
+   * - spares
+     - 2,770
+     - 0.47
+   * - leakage of the other cells
+     -
+     - 2.79
+   * - total
+     - 128,483
+     - 57.81
+
+The spares take 0.47 mW. The 204 spare flops' clock pins take 0.29 mW,
+the tree branches that reach them 0.18 mW (8 clock buffers that serve
+spare flops alone, and a share by sink count of 78 leaf buffers that serve
+both, 0.15 mW of the 0.18 being that estimate), and the tied gates' and
+ties' leakage 0.003 mW. The spare flops stay plain sinks of the ``clk``
+tree: behind a clock gate with its enable tied low they would save at
+most the 0.47 mW less the gates' own clock pins, and the cap is met
+without it.
 
 Not run yet on run 13
 ---------------------
 
-Sign-off's checks, the power of the spares among them, and sign-off's
-frozen check of the patched layout.
+Sign-off's ``--record`` over the recorded figures, IR drop, routing,
+clocks, constrained, gatesim, LVS, the drawing check and the release run.
