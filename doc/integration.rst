@@ -576,28 +576,33 @@ register. ``make spares`` checks the routed layout: every group complete and
 tied, every revision tie with its partner, the area share, and every
 standard cell within 40 um of a group centre.
 
-.. list-table:: Spares of run 12 (``spares.rpt``, ``make spares`` on the routed layout)
+.. list-table:: Spares of run 13 (``spares.rpt``, ``make spares`` on the routed layout)
    :header-rows: 1
 
    * - item
      - value
    * - groups
-     - 100: 62 in 32 dense tiles, which hold 75% of the lane cells' area, 33
-       in the other tiles and 5 added for reach
+     - 102: 58 in 30 dense tiles, which hold 79% of the lane cells' area, 41
+       in the other tiles and 3 added for reach (100 in run 12, since the
+       groups added for reach follow the placement)
    * - spare cells
-     - 2,708: 400 each of ``INVx2``, ``BUFx4``, ``NAND2x1`` and ``NOR2x1``,
-       200 each of ``AOI22x1``, ``OAI22x1``, ``SDFHx1`` and ``TIELOx1``,
-       100 each of ``XOR2x1``, ``XNOR2x1`` and ``TIEHIx1``, and 8 revision
+     - 2,762: 408 each of ``INVx2``, ``BUFx4``, ``NAND2x1`` and ``NOR2x1``,
+       204 each of ``AOI22x1``, ``OAI22x1``, ``SDFHx1`` and ``TIELOx1``,
+       102 each of ``XOR2x1``, ``XNOR2x1`` and ``TIEHIx1``, and 8 revision
        partners
    * - spare area
-     - 313.8 um2, 1.55% of the other 20,218.5 um2 of standard cells once
+     - 320.1 um2, 1.60% of the other 20,008.8 um2 of standard cells once
        routed
    * - largest distance from a standard cell to its group centre
-     - 29.9 um when placed, 39.8 um once routed (a hold cell added later)
+     - 34.1 um when placed and once routed
    * - largest distance of a spare from its group's site
-     - 7.6 um
+     - 8.6 um
    * - clock arrival at the spare flops, SS
-     - 322.9 to 348.7 ps, against a mean of 331.5 ps for ``clk``
+     - 304.4 to 336.6 ps, against a mean of 315.6 ps for ``clk``
+   * - power, sign-off's power check at TT on the workload
+     - 0.47 mW: 0.29 mW in the spare flops' clock pins, 0.18 mW of the
+       tree branches that reach them (partly an estimate by sink count),
+       0.003 mW of leakage
 
 Power
 -----

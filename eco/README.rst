@@ -239,3 +239,13 @@ released.
        0 changes; it counts 1 cell added (the spare tie that the patch put
        into use), 0 removed, resized or moved, and 2 nets rerouted
 
+
+Trial on run 13
+---------------
+
+The same patch on run 13, whose port buffers and ECO differ from run 12's,
+gave the same result: 0 cells added, removed, resized or moved by the
+stage, the 2 nets of the patch and no other rerouted, no router marker or
+antenna violation, 35 s for the stage, ``ID`` read as 0x5244_0101 on the
+patched netlist and 0x5244_0100 on run 13's, and sign-off's frozen check
+passed with 0 changes in each of its four items.
