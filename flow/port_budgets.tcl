@@ -42,8 +42,8 @@ proc write_port_slacks {file corners} {
 
 # Port budgets with several corners loaded
 # The constraints refer each budget to the register nearest the mean clock arrival, and with both corners loaded
-# that is the register nearest both means, up to 11 ps from the slow mean on one layout. A session of one corner,
-# as sign-off times, takes the register nearest that corner's mean. With budgets_per_corner, the repair session
+# that is the register nearest both means, whose arrival lay 18 ps from the slow mean on run 12. A session of one
+# corner, as sign-off times, takes the register nearest that corner's mean. With budgets_per_corner, the repair session
 # refers every -max budget to the register that a slow session takes, and every -min budget to the one that a fast
 # session takes, so that setup at the slow corner and hold at the fast corner read as they do there.
 proc nearest_register {clock corner} {
