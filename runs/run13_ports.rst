@@ -377,3 +377,6 @@ Not run yet on run 13
 
 Sign-off's ``--record`` over the recorded figures, IR drop, routing,
 clocks, constrained, gatesim, LVS, the drawing check and the release run.
+The drawing check with seed 1 was started alone (``--only drc --seed 1``)
+and stopped after 28 minutes, with about 21 of its 286 windows run, since
+it could not end within the time that was left; it gave no verdict.
