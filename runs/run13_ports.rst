@@ -372,11 +372,67 @@ tree: behind a clock gate with its enable tied low they would save at
 most the 0.47 mW less the gates' own clock pins, and the cap is met
 without it.
 
+Sign-off's record
+-----------------
+
+Sign-off's ``--record`` over the checks that give the recorded figures
+(``--only bench,size,placement,routing,power,slack,constrained,exceptions``,
+an output folder of its own, nothing else running) passed its eight checks
+on run 13 and renewed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 81 s
+   PASS  bench        15 of 15 items passed, 126 s
+   PASS  placement    4 of 4 items passed, 1501 s
+   PASS  slack        36 of 36 items passed, 3871 s
+   PASS  exceptions   3 of 3 items passed, 6205 s
+   PASS  constrained  19 of 19 items passed, 6206 s
+   PASS  power        4 of 4 items passed, 6814 s
+   PASS  routing      6 of 6 items passed, 7500 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+.. list-table:: Recorded figures, run 10 (1.1) and run 13
+   :header-rows: 1
+
+   * - figure
+     - run 10
+     - run 13
+   * - ``synth_cells``
+     - 109,867
+     - 109,481
+   * - ``cell_area_um2`` (spares included in run 13)
+     - 20,337.8
+     - 20,328.9
+   * - ``setup_slack_ns``
+     - 0.025310
+     - 0.025672
+   * - ``hold_slack_ns``
+     - 0.011006
+     - 0.012038
+   * - ``power_mw``
+     - 117.578
+     - 117.806
+   * - ``wire_length_um``
+     - 1,548,870
+     - 1,546,030
+   * - ``timed_endpoints``
+     - 112,106
+     - 112,104
+   * - ``bench_cycles``, ``bench_trial_slack_cycles``
+     - 39,165, 10
+     - 39,165, 10
+
+The slack, power and timing figures equal those of the earlier
+``--only slack,electrical,power`` run on run 13. The routing check found
+0 open signal nets of 131,662, no short, no rule violation and no net
+above M7, with 1,485,199 vias.
+
 Not run yet on run 13
 ---------------------
 
-Sign-off's ``--record`` over the recorded figures, IR drop, routing,
-clocks, constrained, gatesim, LVS, the drawing check and the release run.
-The drawing check with seed 1 was started alone (``--only drc --seed 1``)
-and stopped after 28 minutes, with about 21 of its 286 windows run, since
-it could not end within the time that was left; it gave no verdict.
+IR drop, clocks, gatesim, LVS, the drawing check and the release run. The
+drawing check with seed 1 was first started alone (``--only drc --seed 1``,
+four cores) and stopped after 28 minutes, with 67 of its 286 windows
+reported, since it could not end within the time that was left; it gave no
+verdict.
