@@ -604,6 +604,40 @@ standard cell within 40 um of a group centre.
        tree branches that reach them (partly an estimate by sink count),
        0.003 mW of leakage
 
+Metal-only changes
+------------------
+
+A change to the metal layers alone is written as a patch file in ``eco/``
+(``spare``, ``new``, ``disconnect``, ``connect`` and ``reroute``
+statements, one a line; ``eco/README.rst`` gives their rules).
+``flow/metal_change.tcl`` checks the whole patch against the routed
+database before it changes anything, then connects the spares, routes
+only the changed nets again and writes the patched database with its GDS,
+extraction and views to ``build/route_patch/NAME/``. ``build/route`` is
+only read, so the base layout stays as released. To run it on a routed
+build:
+
+.. code-block:: text
+
+   make metal_change PATCH=eco/NAME.patch          # the stage and its report (metal_change.rpt)
+   make metal_change_frozen PATCH=eco/NAME.patch   # sign-off's frozen check against the base
+   make metal_change_sim                           # ID read of the patched and the base netlist
+
+The report gives the spares used, the cells added, removed, resized and
+moved (0 for a metal-only change), the nets changed and the nets whose
+wires differ from the base, the router's markers and the run time. The
+frozen check keeps the base layers, the pins, their order and the outline.
+Sign-off's ``equiv`` and ``rtl`` checks compare the netlist with the base
+RTL, so a patch that changes the function fails them until the RTL carries
+the same change.
+
+``eco/revision_01.patch`` is the trial patch: it moves bit 0 of the
+revision byte to its spare tie-high. On run 13 it used 1 spare, changed
+2 nets and no cell in 35 s with no router marker, the ID read gave
+0x5244_0101 patched and 0x5244_0100 on the base, and the frozen check
+passed with 0 changes to the base layers, pins, pin order and outline
+(``runs/``, run 13).
+
 Power
 -----
 
