@@ -11,28 +11,30 @@ enters. The decoded stream and AXI4-Lite leave on the bottom edge, and the
 scan ports are on the left edge. Ports and registers are specified in
 :doc:`interface` and the design in :doc:`plan`.
 
-Layout figures below name the run that produced them. Run 10 is the layout
-of release 1.1, built at commit 9d4cb34 (the same layout at every later
-commit of the release). Its pins and supply straps are read from the routed
-DEF, its router markers and the flow's own timing from the flow's summary,
-and its clock figures from ``make clock_skew``. Its bank, scan, clock gating
-and timing-model figures come from the project's checks on the routed layout
-and netlist. Sign-off's recorded checks on run 10 timed the routed layout in
-both modes at SS, TT and FF, with extracted parasitics, 5% OCV and the
-specification's uncertainty, measured the power on the workload at TT and
-ran the testbench; the port timing, the worst slacks, the ``shift``
-figures, the power and the workload's cycle count below come from them. The
-clock check, the IR drop and the DRC deck come from the release run of
-a99b4e5 on the same layout, which failed only on one slew (release notes).
+Layout figures below name the run that produced them. Run 13 is the layout
+of release 1.2, built at commit 7ab123d: the function, outline, pins and
+LEF abstract of release 1.1 with the metal revision, 102 groups of spare
+cells and a port buffer at every signal pin. Its clock, bank, scan, clock
+gating and timing-model figures come from the project's checks on the
+routed layout and netlist (``make checks_routed``), and its port timing
+from the ECO stage's final timing, a corner a session. Sign-off's recorded
+checks on run 13 timed the routed layout in both modes at SS, TT and FF,
+with extracted parasitics, 5% OCV and the specification's uncertainty,
+measured the power on the workload at TT and ran the testbench; the worst
+slacks, the ``shift`` figures, the power and the workload's cycle count
+below come from them. Sign-off's clock check, the IR drop and the DRC deck
+on the default draw have not run on run 13 yet; the figures below for them
+are those of release 1.1.
+
 Release 1.1 (commit 9d9ae84) is run 11, run 10 with the ECO's limits
-repaired once more. Its release run passed with the same IR drop, a skew
-of 45.8 ps within ``clk``, 21.5 ps at the port registers and a worst clock
-slew of 39.6 ps. Run 10 has the outline, grid, placement, pins and abstract of
-run 9 (release 1.0, commit a7cd23e). After the clock tree its scan chains are
-put in order of clock leaf, hold is repaired with the library's delay cells,
-and the ECO stage times the routed layout on an extraction that equals
-sign-off's and repairs setup to 25 ps and hold to 12 ps. It has 131,959
-cells (146,522 in run 9).
+repaired once more. Its release run passed with an IR drop of 1.83% on
+VDD and 1.36% on VSS, a skew of 45.8 ps within ``clk``, 21.5 ps at the
+port registers and a worst clock slew of 39.6 ps. Run 10 has the outline,
+grid, placement, pins and abstract of run 9 (release 1.0, commit a7cd23e).
+After the clock tree its scan chains are put in order of clock leaf, hold
+is repaired with the library's delay cells, and the ECO stage times the
+routed layout on an extraction that equals sign-off's and repairs setup to
+25 ps and hold to 12 ps.
 
 Outline and abstract
 --------------------
@@ -159,7 +161,7 @@ clock pins, taken midway between the early and late arrival under OCV. SRAM
 clock pins are not counted, since their clock pins end the tree at a
 different insertion delay.
 
-.. list-table:: Insertion delay (ps), ``make clock_skew`` on run 10
+.. list-table:: Insertion delay (ps), ``make clock_skew`` on run 13
    :header-rows: 1
 
    * - corner
@@ -171,61 +173,82 @@ different insertion delay.
      - ``axi_clk`` most
      - ``axi_clk`` mean less ``clk`` mean
    * - SS
-     - 306.1
-     - 321.6
-     - 350.0
-     - 317.1
-     - 318.9
-     - 320.7
-     - -2.8
+     - 281.6
+     - 308.8
+     - 343.4
+     - 314.8
+     - 317.5
+     - 319.0
+     - +8.7
    * - TT
-     - 230.1
-     - 246.4
-     - 273.5
-     - 235.0
-     - 236.4
-     - 238.1
-     - -10.0
+     - 210.6
+     - 231.7
+     - 261.1
+     - 232.6
+     - 235.4
+     - 236.5
+     - +3.7
    * - FF
+     - 168.8
+     - 188.9
+     - 217.4
+     - 184.0
      - 187.1
-     - 204.5
-     - 232.9
-     - 186.6
-     - 187.9
-     - 189.3
-     - -16.6
+     - 188.6
+     - -1.8
 
-The trees have 24,308 (``clk``) and 222 (``axi_clk``) register sinks in
-run 10. The ``clk`` tree has six buffer levels above the clock gates and
-62.8 mm of wire. The plan bounds the difference of the mean arrivals at 44.5 ps, 5% of
-the ``clk`` period, at every corner. The release run's clock check gives a
-skew of 48.9 ps within ``clk``, 23.9 ps at the port registers, and a worst
-clock slew of 40.1 ps. The timing models carry each tree as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on its clock pin,
-so a top-level tree can be balanced against the block.
+The clock skew check counts 24,512 (``clk``, the spare flops included) and
+222 (``axi_clk``) register sinks in run 13; run 10 read the means 2.8, 10.0
+and 16.6 ps apart at SS, TT and FF. In run 10 the ``clk`` tree had six
+buffer levels above the clock gates and 62.8 mm of wire. The plan bounds
+the difference of the mean arrivals at 44.5 ps, 5% of the ``clk`` period,
+at every corner. The release run of 1.1 (run 11) gave a skew of 45.8 ps
+within ``clk``, 21.5 ps at the port registers and a worst clock slew of
+39.6 ps; sign-off's clock check has not yet run on run 13. The timing
+models carry each tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on its clock pin, so a top-level tree can be
+balanced against the block.
 
-.. list-table:: Phase error between the clock pins (ps), ``make clock_skew`` on run 10
+.. list-table:: Phase error between the clock pins (ps), ``make clock_skew``
    :header-rows: 1
 
    * - corner
-     - ``axi_clk`` later than ``clk``, at most
-     - ``axi_clk`` earlier than ``clk``, at most
+     - ``axi_clk`` later than ``clk``, at most, run 13
+     - ``axi_clk`` earlier than ``clk``, at most, run 13
+     - later, at most, run 10 (1.1)
+     - earlier, at most, run 10 (1.1)
    * - SS
+     - 41.9
+     - 84.7
      - 63.3
      - 85.9
    * - TT
+     - 25.6
+     - 51.2
      - 52.7
      - 59.5
    * - FF
+     - 19.8
+     - 29.2
      - 38.4
      - 38.0
 
 Both limits come from hold paths (``clk`` to ``axi_clk`` for a late
 ``axi_clk``, ``axi_clk`` to ``clk`` for an early one), so the top must hold
-the two pins within 38.0 ps of each other at FF.
+the two pins of run 13 within 19.8 ps of each other at FF (38.0 ps in 1.1).
+The limiting path at FF is
+``u_control_registers.event_toggle[0]`` to ``event_seen[0]``
+(``clk`` to ``axi_clk``, hold +19.8 ps), and in the other direction an AXI
+read-data register to ``scan_out[0]`` (+29.2 ps). From run 13 on, hold is
+repaired only where a path misses the 12 ps margin, which is the likely
+reason why these paths keep less hold slack than in 1.1 (run 12 read
+35.2 and 25.0 ps); the paths have not been traced cell by cell. A top that
+cannot hold the pins within 19.8 ps needs the block rebuilt with a larger
+hold margin on the paths between the trees.
 
-Clock gates drive 23,145 of the 24,513 registers and latches (94.42%) and
-the clock pins of all 20 SRAMs in run 10. Every ungated register belongs to a
+Clock gates drive 23,144 of the 24,512 registers and latches (94.42%), the
+204 spare flops apart, and the clock pins of all 20 SRAMs in run 13
+(23,145 of 24,513 in run 10). Every ungated register belongs to a
 group listed with its reason in ``scripts/ungated_registers.tsv``, and the
 clock gating check fails on any other.
 
@@ -247,7 +270,7 @@ slack is the margin that the outside has at each port. The timing models
 include the insertion delay in their arcs, so top-level timing with the
 models needs no separate clock latency for the block.
 
-.. list-table:: Port timing in ``func`` (ps), run 10, timed on sign-off's netlist, parasitics and libraries
+.. list-table:: Port timing in ``func`` (ps), run 13, the flow's final timing on the routed extraction, a corner a session
    :header-rows: 1
 
    * - ports
@@ -259,65 +282,71 @@ models needs no separate clock latency for the block.
    * - ``smp_valid``, ``smp_data``, ``smp_last``
      - ``clk``
      - 310
-     - 461.4
-     - +90.6
-     - +11.2
+     - 452.7
+     - +99.3
+     - +17.5
    * - ``smp_ready``
      - ``clk``
      - 310
-     - 401.9
-     - +150.1
-     - +70.4
+     - 440.9
+     - +111.1
+     - +90.1
    * - ``dec_ready``
      - ``clk``
      - 445
-     - 372.2
-     - +44.8
-     - +16.7
+     - 384.5
+     - +32.5
+     - +30.4
    * - ``dec_valid``, ``dec_data``, ``dec_last``, ``dec_fail``
      - ``clk``
      - 445
-     - 340.8
-     - +76.2
-     - +39.8
+     - 291.8
+     - +125.2
+     - +27.1
    * - AXI4-Lite inputs
      - ``axi_clk``
      - 890
-     - 256.9
-     - +581.1
-     - +18.2
+     - 256.0
+     - +582.0
+     - +13.1
    * - AXI4-Lite outputs and ``irq``
      - ``axi_clk``
      - 890
-     - 207.6
-     - +630.4
-     - +43.3
+     - 249.5
+     - +588.5
+     - +40.9
    * - ``scan_in`` (idle in ``func``)
      - ``clk``
      - 445
-     - 242.7
-     - +174.3
-     - +15.5
+     - 293.4
+     - +123.6
+     - +21.6
    * - ``scan_out`` (idle in ``func``)
      - ``clk``
      - 445
-     - 354.0
-     - +63.0
-     - +21.7
+     - 250.8
+     - +166.2
+     - +26.6
    * - ``rst_n``, ``axi_rst_n`` to their first synchronizer stage
      - none
      - bound of 445 within the block
-     - 394.3
-     - +50.7
+     - 384.2
+     - +60.8
      - -
 
-The port figures come from ``scripts/worst_endpoints.tcl``'s session, which
-reads sign-off's netlist, parasitics and library copies and agrees with
-sign-off's worst slacks within 0.3 ps on run 10. The hold cells that keep
-the sample inputs' hold at FF lengthen their setup path at SS.
+The port figures come from the ECO stage's final timing of run 13
+(``final_ports_slow.tsv`` and ``final_ports_fast.tsv``), which reads the
+routed layout's extraction and times one corner a session as sign-off
+does. Its worst slacks, +25.5 ps of setup at SS and +12.0 ps of hold at
+FF, are within 0.2 ps of sign-off's on the same layout. From run 13 on
+every signal port meets a port buffer of its own, and the sample inputs'
+hold cells stand behind their port buffers. Run 10 (1.1) read setup
++90.6 ps and hold +11.2 ps at the sample inputs, +44.8 and +16.7 ps at
+``dec_ready``, and +76.2 and +39.8 ps at the decoded outputs.
 
-``dec_ready`` has the least setup margin of the data ports, and the sample
-inputs the least hold margin. The sample stream's
+``dec_ready`` has the least setup margin of the data ports, and the
+AXI4-Lite inputs the least hold margin (the sample inputs the least of the
+``clk`` ports). The sample stream's
 budget is the smallest, because the front end abuts the notch, and the
 decoded stream's allows for the buffer manager across the fabric. In
 ``shift`` every port has 1,000 ps on either side, a fifth of the 5 ns
@@ -438,12 +467,12 @@ that most neighbours share a leaf (6,108 links between neighbours change leaf in
 run 10, against 17,723 in run 9). Chain *n* runs from ``scan_in[n]`` to
 ``scan_out[n]``. A lockup latch is placed wherever a chain passes from
 ``clk`` to ``axi_clk`` flops. It holds the shifted bit for half a cycle and
-is not counted as a flop. Run 10 has three (``scan_lockup_0`` to
-``scan_lockup_2``, one in each of chains 0 to 2). The
+is not counted as a flop. Run 13 has two (``scan_lockup_0`` and
+``scan_lockup_1``, in chains 0 and 1; run 10 had three). The
 scan flop has only an inverted output, so a chain with an odd number of
 flops delivers its pattern inverted.
 
-.. list-table:: Chains, run 10
+.. list-table:: Chains, run 13 (the same lengths as in run 10)
    :header-rows: 1
 
    * - chain
@@ -474,13 +503,15 @@ flops delivers its pattern inverted.
      - 3,063
      - inverted
 
-All 24,510 flops of run 10 lie in the chains, and the scan shift simulation
-of the routed netlist of run 10 passed through all eight. ``scan_en`` high
+All 24,510 flops of run 13 lie in the chains (the 204 spare flops stay
+out of them until a patch uses one), and the scan shift simulation of the
+routed netlist of run 13 passed through all eight. ``scan_en`` high
 makes every scan flop take its scan input and opens every clock gate. In the
 ``shift`` mode both clocks run at 5.0 ns (200 MHz) and in phase, and the
-tester's input and output budgets are 1,000 ps. Sign-off's checks on run 10
-met ``shift`` with +51.0 ps of setup at SS (the reset pin bound) and +11.0 ps
-of hold at FF (the sample inputs, which keep their ``func`` budget).
+tester's input and output budgets are 1,000 ps. Sign-off's checks on run 13
+met ``shift`` with +62.6 ps of setup at SS (the reset pin bound) and
++12.0 ps of hold at FF (a scan input of the syndrome registers), against
++51.0 and +11.0 ps on run 10.
 Only ``func`` and ``shift`` are constrained, so capture cycles, which run
 with ``scan_en`` low, are timed only as ``func``. In operation ``scan_en``
 must be held low, and ``scan_in`` may be tied.
@@ -680,23 +711,28 @@ between the M9 columns and join the M1 and M2 rails and the SRAMs' M4
 supply pins to M8. The ranker's SRAM
 has M7 straps of its own, VSS and VDD alternating every 1.6 um.
 
-.. list-table:: Power on the workload at TT (0.7 V), sign-off's power check on run 10
+.. list-table:: Power on the workload at TT (0.7 V), sign-off's power check on run 13
    :header-rows: 1
 
    * - figure
      - value
    * - power on the workload
-     - 117.6 mW
+     - 117.81 mW (117.58 mW in run 10)
    * - of which the SRAM model's fixed 3 mW for each of the 20 SRAMs
      - 60.0 mW
-   * - of which the SRAM views' switching and leakage (estimate)
-     - 13.5 and 2.6 mW
+   * - of which the SRAM views' switching (estimate)
+     - 13.47 mW
    * - of which clock buffers and clock gates
-     - 9.6 and 5.2 mW
+     - 9.87 and 4.85 mW
    * - of which flip-flops, logic, and other buffers
-     - 12.8, 6.4 and 6.6 mW
-   * - of which hold cells and the standard cells' leakage
-     - 0.7 and 0.2 mW
+     - 12.80, 6.63 and 6.51 mW
+   * - of which hold cells
+     - 0.42 mW
+   * - of which the spares (their flops' clock pins, the tree branches that
+       reach them, their leakage)
+     - 0.47 mW
+   * - of which the leakage of the other cells, the SRAM views' included
+     - 2.79 mW
 
 ``make power_groups`` sums sign-off's power of each instance by these
 groups.
@@ -758,8 +794,9 @@ input driver. They propagate both clocks, and every port delay refers to the
 clock pin of one register of its tree (``-reference_pin``), which stands for
 the mean arrival of that tree.
 
-In run 10 the models' minimum periods at SS are 863.9 ps for ``clk`` and
-674.1 ps for ``axi_clk``. Their 956 arcs agree with flat timing of the
+In run 13 the models' minimum periods at SS are 876.4 ps for ``clk`` and
+706.5 ps for ``axi_clk`` (863.9 and 674.1 ps in run 10). Their 956 arcs
+agree with flat timing of the
 routed netlist within 2.0 ps at every corner (input slew 20 ps, load 5 fF,
 tolerance 5 ps), and the abstract has the same 255 pins as the layout. These
 ports have no arc: the two clock pins, ``scan_en`` (held low in ``func``),
@@ -769,19 +806,18 @@ ports have no arc: the two clock pins, ``scan_en`` (held low in ``func``),
 The SRAMs have typical views only, which serve every corner. The constraints
 derate SRAM cell delays by 1.10 late and 0.90 early and their setup checks
 by 1.10, on top of the 5% OCV, so every figure of a path through an SRAM is
-an estimate. The flow's own timing after the ECO stage of run 10 gives a
-worst setup slack of +25.1 ps at SS and a worst hold slack of +13.0 ps at
-FF. In sign-off's checks on run 10 the block's worst setup slack, +25.3 ps at
-SS in ``func``, lies on the decoder's shifters (the write data of posterior
-bank 3 and the lane inputs, 12 to 20 cell stages) and does not pass an
-SRAM. Its worst hold slack, +11.0 ps at FF in both modes, is on the sample
-inputs (``smp_data[26]`` into ``u_sample_store.beat_data[26]``), whose
-capture registers sit behind clock gates and are clocked after the mean
-arrival that the budget counts from. The least hold slack of a path into
-an SRAM is +13.0 ps at FF, at the write data of a lane buffer, and is an
-estimate.
+an estimate. The flow's own timing after the ECO stage of run 13, a corner a
+session, gives a worst setup slack of +25.5 ps at SS and a worst hold slack
+of +12.0 ps at FF. In sign-off's checks on run 13 the block's worst setup
+slack, +25.7 ps at SS in ``func``, lies on the decoder's shifters
+(``forward_odd_q`` into the lane inputs of lane 63) and does not pass an
+SRAM. Its worst hold slack, +12.0 ps at FF in both modes, is a scan input
+of the syndrome registers (``u_syndrome.slice_q[23][34]`` into
+``slice_q[24][33]``). In run 10 the worst hold lay on the sample inputs
+(+11.0 ps); in run 13 they read +17.5 ps, since their hold cells stand
+behind the port buffers.
 
-.. list-table:: Worst slack (ps), sign-off's checks on run 10
+.. list-table:: Worst slack (ps), sign-off's recorded checks on run 13 (run 10 in brackets)
    :header-rows: 1
 
    * - mode
@@ -790,35 +826,35 @@ estimate.
      - hold
    * - ``func``
      - SS
-     - +25.3
-     - +22.9
+     - +25.7 (+25.3)
+     - +26.6 (+22.9)
    * - ``func``
      - TT
-     - +137.0
-     - +19.8
+     - +138.4 (+137.0)
+     - +18.0 (+19.8)
    * - ``func``
      - FF
-     - +189.9
-     - +11.0
+     - +191.1 (+189.9)
+     - +12.0 (+11.0)
    * - ``shift``
      - SS
-     - +51.0
-     - +22.9
+     - +62.6 (+51.0)
+     - +26.6 (+22.9)
    * - ``shift``
      - TT
-     - +144.7
-     - +19.8
+     - +159.9 (+144.7)
+     - +18.0 (+19.8)
    * - ``shift``
      - FF
-     - +197.4
-     - +11.0
+     - +212.5 (+197.4)
+     - +12.0 (+11.0)
 
 Posterior banks
 ---------------
 
 The table gives each posterior bank's worst read and write slack, its
-latency and its distance to the shifter, from the per-bank report on run 10
-(commit 9d4cb34). The report times the routed layout with the parasitics of
+latency and its distance to the shifter, from the per-bank report on run 13
+(commit 7ab123d). The report times the routed layout with the parasitics of
 ``flow/extract.tcl``, which equal sign-off's, propagated clocks and the constraints of both modes, and
 takes the worse mode for every figure. ``func`` sets all of them. A read
 runs from the bank address register through the SRAM and the bank's read
@@ -832,7 +868,7 @@ path (the address into the SRAM), and so does every write hold figure (the
 write data into the SRAM).
 Every setup figure lies on a shifter stage, which passes no SRAM.
 
-.. list-table:: Posterior banks, per-bank report on run 10 (commit 9d4cb34)
+.. list-table:: Posterior banks, per-bank report on run 13 (commit 7ab123d)
    :header-rows: 1
 
    * - bank
@@ -846,85 +882,85 @@ Every setup figure lies on a shifter stage, which passes no SRAM.
      - read pins to lane inputs (um)
      - write pins to inverse shifter (um)
    * - 0
-     - +237.5
-     - +17.7
-     - +331.8
-     - +16.4
-     - 3/4, 4/3
-     - 443.6, 238.1
-     - 312.1, 163.9
-     - 38.5
-     - 116.5
-   * - 1
-     - +224.9
-     - +18.3
-     - +233.2
-     - +16.7
-     - 3/4, 4/3
-     - 491.4, 226.4
-     - 387.9, 211.8
-     - 23.8
-     - 143.2
-   * - 2
-     - +178.9
-     - +22.1
-     - +228.8
-     - +17.5
-     - 3/4, 4/3
-     - 486.2, 253.9
-     - 419.5, 257.6
-     - 50.5
-     - 169.9
-   * - 3
-     - +173.7
-     - +22.6
-     - +176.0
-     - +17.6
-     - 3/4, 4/3
-     - 501.2, 274.5
-     - 494.5, 294.1
-     - 77.2
-     - 196.6
-   * - 4
-     - +122.1
-     - +17.5
-     - +184.3
-     - +17.5
-     - 3/4, 4/3
-     - 501.3, 367.9
-     - 257.7, 195.7
-     - 207.0
-     - 159.5
-   * - 5
-     - +150.0
+     - +188.7
      - +19.8
-     - +268.7
-     - +16.4
+     - +339.3
+     - +12.7
      - 3/4, 4/3
-     - 501.4, 383.7
-     - 324.7, 239.8
-     - 233.7
-     - 186.3
+     - 394.2, 251.2
+     - 270.1, 169.4
+     - 30.3
+     - 124.2
+   * - 1
+     - +223.3
+     - +18.7
+     - +266.3
+     - +13.8
+     - 3/4, 4/3
+     - 388.1, 221.6
+     - 307.8, 207.3
+     - 18.4
+     - 150.9
+   * - 2
+     - +229.9
+     - +18.4
+     - +212.7
+     - +20.7
+     - 3/4, 4/3
+     - 475.1, 255.1
+     - 413.2, 253.9
+     - 45.2
+     - 177.6
+   * - 3
+     - +196.4
+     - +17.9
+     - +199.4
+     - +12.3
+     - 3/4, 4/3
+     - 486.4, 272.9
+     - 475.9, 290.2
+     - 71.8
+     - 204.3
+   * - 4
+     - +73.7
+     - +14.7
+     - +244.0
+     - +12.8
+     - 3/4, 4/3
+     - 559.5, 404.6
+     - 276.1, 193.9
+     - 198.8
+     - 155.0
+   * - 5
+     - +71.2
+     - +14.2
+     - +261.8
+     - +13.3
+     - 3/4, 4/3
+     - 508.3, 417.1
+     - 334.6, 238.0
+     - 225.5
+     - 181.7
    * - 6
-     - +138.1
-     - +20.5
-     - +260.7
-     - +17.5
+     - +79.6
+     - +15.8
+     - +272.2
+     - +14.1
      - 3/4, 4/3
-     - 563.7, 403.1
-     - 399.2, 260.1
-     - 260.5
-     - 213.0
+     - 529.3, 450.8
+     - 386.8, 264.6
+     - 252.2
+     - 208.4
    * - 7
-     - +97.4
-     - +21.9
-     - +201.6
-     - +17.1
+     - +52.7
+     - +20.0
+     - +206.4
+     - +13.9
      - 3/4, 4/3
-     - 511.3, 436.1
-     - 412.1, 289.0
-     - 287.2
-     - 239.7
+     - 593.2, 480.1
+     - 432.5, 287.5
+     - 279.0
+     - 235.2
 
 Latency is counted in clock edges for the even and the odd column, as the
 plan defines it, and is the same for all eight banks. A bus bit's wire is
@@ -932,22 +968,33 @@ its routed length from the SRAM pins through its bank register to the
 shifter registers, with every branch of each net counted. The pin distance
 is the Manhattan distance from the centre of the SRAM's read-data (or
 write-data) pins to the centre of the lane input registers (or the inverse
-shifter registers). At the other corners the worst setup slack is +416.3 ps
-at FF and the worst hold slack +48.1 ps at SS. In ``shift`` the same paths
+shifter registers). At the other corners the worst setup slack is +410.1 ps
+at FF and the worst hold slack +69.7 ps at SS. Run 10 read a worst read
+setup of +97.4 ps (bank 7) and a worst write hold of +16.4 ps (banks 0
+and 5); run 13's worst read setup, +52.7 ps at bank 7, is lower, and its
+cause has not been traced path by path. In ``shift`` the same paths
 have 4,111.0 ps more setup slack and the same hold slack.
 
 Open items
 ----------
 
-Release 1.1 is the layout of run 10. These items stand open:
+Release 1.2 is the layout of run 13. These items stand open:
 
-* The routed cells (131,959), the cell area (20,338 um2) and the power set
-  by the design (57.58 mW) miss the targets of 1.1 (125,000 cells,
-  20,000 um2, 55.0 mW); ``signoff/pending`` gives what limits each.
+* Release 1.2 has not had its release run yet, so sign-off's clock check,
+  IR drop, gate-level simulation, DRC on the default draw and LVS have not
+  judged its layout.
+* The routed cells (128,463 with 2,762 spares, 125,701 apart from them),
+  the cell area (20,328.9 um2, 20,008.8 apart from the spares) and the
+  power set by the design (57.81 mW) miss the targets of 1.1 (125,000
+  cells, 20,000 um2, 55.0 mW); ``signoff/pending`` gives what limits each.
+  Apart from the spares, cells and area are within 2% of 1.1's, and the
+  power is within the 58.1 mW that 1.2 allows.
+* The phase error that the clock pins can take at FF fell from 38.0 ps in
+  1.1 to 19.8 ps (see Clocks).
 * Three surviving mutants stand in ``signoff/pending``, each with the reason
   that no case detects it.
-* The DRC deck ran on two draws of 286 of the die's 1,426 windows on run 10
-  (411 distinct windows), and the others were not run.
+* The DRC deck has run on four draws of 286 of the die's 1,426 windows
+  (runs 10 and 11, 547 distinct windows), and the others were not run.
 * The abstract obstructs M9 and Pad over the whole L. A top that lands
   supply vias on the block's M9 straps from above needs those obstructions
   lifted over the straps.
