@@ -1,6 +1,157 @@
 Retry decoder release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the function of release 1.1 on base layers that take a
+metal-only change. Its layout is run 13, built at commit 7ab123d. The
+outline, the pins, their edges, layers and order, and the LEF abstract are
+those of 1.1 (the routed abstract is byte-identical to 1.1's), and the
+``ID`` register still reads 0x5244_0100. What changed and why:
+
+* ``ID[7:0]``, the metal revision, is read from eight kept tie cells, each
+  beside a spare tie of the other value, so that a metal-only change can
+  set the revision. This is the RTL's one change since 1.1; the locked
+  testbench and its cases pass on it, and the routed netlist is
+  equivalent to it.
+* 102 groups of spare cells (2,762 cells, 320.1 um2, 1.60% of the other
+  standard cells) stand within 40 um of every cell: inverters, buffers,
+  NAND, NOR, AOI22, OAI22, XOR and XNOR gates, two scan flops and ties
+  in each group.
+* ``flow/metal_change.tcl`` applies a patch of ``eco/`` to the routed
+  layout and keeps every base layer; ``eco/revision_01.patch`` is its
+  trial patch (:doc:`integration`, Metal-only changes).
+* Every signal pin but the clocks and the ten unread inputs meets a port
+  buffer of its own, and the net between the pin and its buffer is kept
+  from every repair. In the layout before run 13, the ECO's hold repair
+  had put cells between eight sample inputs and their port buffers, and
+  three outputs had no port buffer.
+* The ECO's repairs time each port budget against the register that a
+  session of one corner takes, as sign-off does, and time the inputs of a
+  gate one at a time. Before, they read the decoded outputs' setup 18 ps
+  better than the final timing. ``make route`` now fails if the repairs'
+  setup at SS or hold at FF of any port group differs from sessions of one
+  corner by over 1 ps.
+* The ECO runs two rounds, the second on the extraction of the first; hold
+  cells go only where the 12 ps margin is missed, and setup is repaired to
+  35 ps before the power recovery, which otherwise took all of its changes
+  back.
+
+``runs/`` (runs 12 and 13) gives the cause and the gain of each change.
+
+.. list-table:: Release 1.2 against 1.1
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (run 11, release run; cells and area from the flow)
+     - 1.2 (run 13, sign-off's record and the flow)
+     - target of 1.2
+   * - routed cells, spares apart
+     - 131,960
+     - 125,701 (128,463 with 2,762 spares)
+     - within 2% of 1.1 (met)
+   * - cell area, spares apart
+     - 20,337.9 um2
+     - 20,008.8 um2 (20,328.9 um2 with 320.1 um2 of spares)
+     - within 2% of 1.1 (met)
+   * - power set by the design (power on the workload less the 60 mW that
+       the SRAM model adds)
+     - 57.58 mW (run 10)
+     - 57.81 mW, of which the spares 0.47 mW
+     - at most 58.1 mW (met)
+   * - setup slack, ``func`` at SS
+     - +24.8 ps
+     - +25.7 ps
+     - at least +20 ps
+   * - hold slack at FF, ``func`` and ``shift``
+     - +10.9 ps
+     - +12.0 ps
+     - at least +10 ps
+   * - setup slack, ``shift`` at SS
+     - +51.6 ps
+     - +62.6 ps
+     -
+   * - worst slew
+     - 285.2 ps
+     - 269.4 ps
+     - at most 320 ps
+   * - SLVT share, spares apart
+     - 3.54%
+     - 3.72%
+     - at most 28%
+   * - clock gating of the functional registers
+     - 94.42%
+     - 94.42% (23,144 of 24,512, the spare flops apart)
+     - at least 94.42%
+   * - ports without a port buffer of their own
+     - not checked (11 in run 12)
+     - 0
+     - 0
+   * - phase error between the clock pins that hold allows at FF
+     - 38.0 ps (run 10)
+     - 19.8 ps
+     -
+   * - static IR drop, VDD and VSS
+     - 1.83% and 1.36%
+     - not yet judged on run 13
+     - at most 3%
+
+The figures of 1.2 come from sign-off's recorded checks and its electrical
+check on run 13, and from ``make checks_routed`` and ``make spares`` on run
+13 (``runs/``, run 13). Cells and area are the routed database's. The trial
+patch on run 13 used one spare, changed 2 nets and no cell in 35 s, reads
+``ID`` as 0x5244_0101, and passed sign-off's frozen check with 0 changes to
+the base layers, pins, pin order and outline.
+
+The phase error that the clock pins can take at FF fell to 19.8 ps, since
+the paths between the two trees keep less hold slack (:doc:`integration`,
+Clocks). A top that holds ``clk`` and ``axi_clk`` within 38 ps of each
+other, as 1.1 allowed, must hold them within 19.8 ps for 1.2.
+
+.. list-table:: Files of release 1.2 (run 13)
+   :header-rows: 1
+
+   * - file
+     - size (bytes)
+     - SHA-256
+   * - ``views/retry_decoder.lef`` (unchanged from 1.0)
+     - 168,032
+     - ``6c26258c80af4840f62eaafe7329a5cb2c8ae3109588758bd9ddd89edf42cb6a``
+   * - ``views/retry_decoder_slow.lib``
+     - 704,164
+     - ``7bba63afee4ac752bc8fb0bc473ec8df8d9599841de7e95916b50b03a8a8c5ae``
+   * - ``views/retry_decoder_typical.lib``
+     - 708,725
+     - ``978e3d2e75558b84bb88a075e5fef3419f3b93508d7521ab1c051d7486502da9``
+   * - ``views/retry_decoder_fast.lib``
+     - 699,216
+     - ``4230a801c698088652e2f87f34f7064f95f611af12deb26dadd543aba7b24501``
+   * - ``views/retry_decoder_func.sdc``
+     - 98,956
+     - ``a3de4bca52021378378575cb4090b079c0738776e8dbb6cad0d9c3b5afb6f55c``
+   * - ``views/retry_decoder_shift.sdc``
+     - 99,205
+     - ``43747e52ce1724921d1415f0c791bdb6567ac45fe196db699302e8ef8845e06a``
+   * - ``build/route/final.gds``
+     - 302,900,022
+     - ``4f1cdc5a66484f76dc9120081654c62e870b68f2e5f52a74329e634491104119``
+   * - ``build/route/views/retry_decoder.v``
+     - 31,222,348
+     - ``6d19719ee871db392855b58fac4f72ab3bcb6b4a2f414246d81cf6ea47cc0430``
+   * - ``build/route/views/retry_decoder_*.spef`` (one extraction, the same
+       file at SS, TT and FF)
+     - 287,208,934
+     - ``f593fc1c1614f631edc4deafecefa6cea545a68828d813d3b7e425429126319f``
+
+The timing models and the constraints changed with the layout; the
+abstract did not. The sums are those of run 13's build (``make view_sums``
+and ``sha256sum views/*``).
+
+Release 1.2's release run has not run yet. Its release commit will be
+named here with the release run's verdict; until then 1.1 (commit 9d9ae84)
+is the released layout, and it stays buildable from its commit.
+
 Release 1.1
 -----------
 
