@@ -428,11 +428,39 @@ The slack, power and timing figures equal those of the earlier
 0 open signal nets of 131,662, no short, no rule violation and no net
 above M7, with 1,485,199 vias.
 
+Drawing check
+-------------
+
+The drawing check ran on run 13 with seeds 1, 2 and 3, one at a time and
+alone, each in an output folder of its own (``--only drc --seed N -j 12``).
+None found a marker outside the 16 rules that stock blocks break:
+
+.. code-block:: text
+
+   seed 1   PASS  drc  3 of 3 items passed, 1878 s   265,167 markers in the stock rules
+   seed 2   PASS  drc  3 of 3 items passed, 1920 s   265,165 markers in the stock rules
+   seed 3   PASS  drc  3 of 3 items passed, 1676 s   270,902 markers in the stock rules
+
+Each held the GDS to the database first (0 wires, vias or pins missing, 0
+cells differing). ``scripts/drc_windows.py`` over these three draws and the
+default draw of 1.1's release run:
+
+.. code-block:: text
+
+   default: 286 windows, 285 distinct
+   seed1: 286 windows, 284 distinct
+   seed2: 286 windows, 281 distinct
+   seed3: 286 windows, 283 distinct
+   all draws: 596 distinct windows
+
+The script knows a window by the median centre of its clip's layers, which
+follows what the clip holds, so a window of the same place can read a
+different centre on another layout: run 11's four draws read 547. 596 of the
+die's 1,426 windows is 42% by this count.
+
 Not run yet on run 13
 ---------------------
 
-IR drop, clocks, gatesim, LVS, the drawing check and the release run. The
-drawing check with seed 1 was first started alone (``--only drc --seed 1``,
-four cores) and stopped after 28 minutes, with 67 of its 286 windows
-reported, since it could not end within the time that was left; it gave no
-verdict.
+IR drop, clocks, gatesim, LVS, the drawing check on the default draw and
+the release run. The first start of seed 1 (four cores, last session) was
+stopped after 28 minutes with 67 of its 286 windows reported.
