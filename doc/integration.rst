@@ -993,8 +993,10 @@ Release 1.2 is the layout of run 13. These items stand open:
   1.1 to 19.8 ps (see Clocks).
 * Three surviving mutants stand in ``signoff/pending``, each with the reason
   that no case detects it.
-* The DRC deck has run on four draws of 286 of the die's 1,426 windows
-  (runs 10 and 11, 547 distinct windows), and the others were not run.
+* The DRC deck has run on seeds 1 to 3 of run 13 and the default draw of
+  1.1, 286 of the die's 1,426 windows each (596 distinct windows by the
+  clips' centres), and the others were not run. Run 13's default draw
+  comes with its release run.
 * The abstract obstructs M9 and Pad over the whole L. A top that lands
   supply vias on the block's M9 straps from above needs those obstructions
   lifted over the straps.

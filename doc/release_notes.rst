@@ -96,6 +96,10 @@ those of 1.1 (the routed abstract is byte-identical to 1.1's), and the
      - 1.83% and 1.36%
      - not yet judged on run 13
      - at most 3%
+   * - drawing check, markers outside the stock rules
+     - 0 (default draw, release run)
+     - 0 (seeds 1, 2 and 3)
+     - 0
 
 The figures of 1.2 come from sign-off's recorded checks and its electrical
 check on run 13, and from ``make checks_routed`` and ``make spares`` on run
