@@ -359,7 +359,7 @@ A codeword is 4,608 sample beats, and trial 0 starts only after the last of
 them, since the second detector engine starts in the middle of the codeword.
 A trial that stops after its layer *n* (counted from 0) ends by cycle
 ``9,340 + 50n``, so a trial at ``ITER_CAP`` iterations takes at most
-``9,290 + 1,600 x ITER_CAP`` cycles (17,290 at the reset cap of five, against
+``9,291 + 1,600 x ITER_CAP`` cycles (17,291 at the reset cap of five, against
 the specification's 17,300). A codeword runs at most ``2^PIN_COUNT`` trials:
 8 with the reset configuration and 64 with six pins. The testbench allows
 64 cycles for the path from the sample port into trial 0 and from the last
@@ -374,23 +374,23 @@ the 256 decoded beats follow at one a cycle while ``dec_ready`` is high.
      - time at 0.889 ns
      - source
    * - one trial, stopping at the end of the first iteration
-     - 15,818
+     - 15,819
      - 14.1 us
      - derived
    * - one trial at ``ITER_CAP`` 5
-     - 22,218
+     - 22,219
      - 19.8 us
      - derived
    * - 8 trials at ``ITER_CAP`` 5 (reset configuration)
-     - 143,248
-     - 127.3 us
+     - 143,256
+     - 127.4 us
      - derived
    * - 64 trials at ``ITER_CAP`` 5 (six pins)
-     - 1,111,488
-     - 988.1 us
+     - 1,111,552
+     - 988.2 us
      - derived
 
-These bounds are ``4,928 + trials x (9,290 + 1,600 x ITER_CAP)`` cycles. The
+These bounds are ``4,928 + trials x (9,291 + 1,600 x ITER_CAP)`` cycles. The
 testbench reads the longest trial of each codeword (``TRIAL_CYCLES``) and
 requires it to lie at most 7 cycles below the schedule's bound, and its
 ``workload`` run measured 17,290 cycles for a trial at the cap. That run,
@@ -405,9 +405,10 @@ measured figures. The rest of the table is derived from the schedule in
 ``smp_ready`` is low from the last beat of a codeword until its last trial
 has ended. The next codeword is then accepted at once, while the decoded
 beats of the current one are still being sent, so back-to-back codewords
-can be accepted every ``4,608 + trials x (9,290 + 1,600 x ITER_CAP)``
-cycles plus the port path, as long as the decoded stream is not held back. A codeword whose
-trials end while the one before it is still being sent waits for it.
+can be accepted every ``4,608 + trials x (9,291 + 1,600 x ITER_CAP)``
+cycles plus the port path, as long as the decoded stream is not held back.
+A codeword's trials start once the one before it has been sent, and ``ABORT``
+has no effect on a codeword that waits for them.
 
 Resets
 ------

@@ -179,8 +179,9 @@ beat after a frame ends. A frame ends at its ``smp_last``, or at beat 4,607.
 * A frame with ``smp_last`` on beat 4,607 is a codeword and is decoded.
 * A frame whose ``smp_last`` comes before beat 4,607 is discarded at that
   beat, with a framing error.
-* A frame whose beat 4,607 has no ``smp_last`` is a framing error, and beats
-  are discarded through the next ``smp_last``.
+* A frame whose beat 4,607 has no ``smp_last`` is a framing error at that
+  beat, and the beats after it, through the next ``smp_last``, are discarded
+  and start no frame.
 
 ``smp_ready`` is high while a frame is being received or discarded, and low
 from the end of a codeword until its last trial has ended. A framing error
@@ -201,7 +202,9 @@ Registers
 
 Offsets are from the block's base. Every access is 32 bits wide. A write
 changes only the bytes whose strobes are set. An access to an offset not
-listed gets SLVERR, and a read of it returns 0.
+listed gets SLVERR, and a read of it returns 0. Bits that no field names
+read 0, and writes to them are ignored. A write to a read-only register gets
+OKAY and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -221,13 +224,12 @@ listed gets SLVERR, and a read of it returns 0.
      - RW
      - 0x0000_1253
      - ``PIN_COUNT`` [2:0] (1 to 6), ``ITER_CAP`` [7:4] (1 to 15),
-       ``REL_SHIFT`` [10:8], ``OFFSET`` [15:12] (0 to 15); other bits read 0
+       ``REL_SHIFT`` [10:8], ``OFFSET`` [15:12] (0 to 15)
    * - 0x008
      - ``TARGET0``
      - RW
      - 0x0206_0C06
-     - reader 0 taps 0 to 3 in [5:0], [13:8], [21:16], [29:24], signed;
-       other bits read 0
+     - reader 0 taps 0 to 3 in [5:0], [13:8], [21:16], [29:24], signed
    * - 0x00C
      - ``TARGET1``
      - RW
@@ -242,8 +244,8 @@ listed gets SLVERR, and a read of it returns 0.
      - ``STATUS``
      - RO
      -
-     - ``BUSY`` [0] (a codeword is being decoded or sent), ``CORE_RESET``
-       [1] (the core is in reset)
+     - ``BUSY`` [0] (from a codeword's last sample beat until its beat 255
+       is accepted), ``CORE_RESET`` [1] (the core is in reset)
    * - 0x018
      - ``IRQ_STATUS``
      - RW1C
@@ -266,7 +268,8 @@ listed gets SLVERR, and a read of it returns 0.
      - RO, core
      - 0
      - [15:0] the most cycles that any trial of the last codeword sent took,
-       from its start to its decision
+       from its start to its decision (9,340 + 50n for a trial that stops
+       after its layer *n*)
    * - 0x028
      - ``DECODED_COUNT``
      - RO, core
@@ -298,23 +301,32 @@ Operation
 
 The configuration (``CONFIG``, ``TARGET0`` and ``TARGET1``) is latched when a
 codeword's beat 0 is accepted and holds until the codeword has been sent, so
-writes in the meantime apply from the next codeword on.
+writes in the meantime apply from the next codeword on. A write that meets
+beat 0 applies to that codeword or the next, whole.
 
 ``RESULT``, ``TRIAL_CYCLES``, the counters and the ``IRQ_STATUS`` bits
 ``DONE`` and ``FAILED`` are updated when beat 255 of a codeword is accepted.
 Each codeword sets one event once, however the two clocks fall.
 
 ``ABORT`` ends the trials of the codeword being decoded: it is sent at once
-with ``dec_fail``, with the hard decisions of the current trial. At any other
-time ``ABORT`` has no effect. ``CLEAR_COUNTS`` sets the three counters to 0.
-Each command acts exactly once.
+with ``dec_fail``, with the hard decisions of the current trial. Each bit is
+the sign of its posterior when the abort acts, and a bit that the trial's
+detection has not yet written is free. ``TRIALS`` counts the aborted trial,
+``ITERATIONS`` is 0, and ``TRIAL_CYCLES`` counts the aborted trial to the
+abort. At any other time ``ABORT`` has no effect. ``CLEAR_COUNTS`` sets the
+three counters to 0. Each command acts exactly once.
+
+Across the two clocks, an event reaches ``IRQ_STATUS``, a command the core
+and a change of a core register an AXI read within eight ``axi_clk`` cycles.
 
 Requests that meet
 ------------------
 
 * A read of ``RANK`` while trial 0 writes the rank table waits until the
   table is complete and returns the new entry. The table otherwise keeps the
-  ranking of the last trial 0 that finished its detection.
+  ranking of the last trial 0 that finished its detection. A core reset
+  leaves the table as it is, except during the table's write, which it leaves
+  undefined.
 * A read of ``RANK`` while the sequencer reads the pins waits for the
   sequencer and then completes.
 * ``CLEAR_COUNTS`` in the same core cycle as a counter increment leaves the

@@ -223,10 +223,11 @@ plus pipeline, and the last detection write reaches the banks by cycle 9,299.
 Decoding starts at cycle ``D = 9,240``, while the engines are still writing
 pairs 71 and 143, which layers 0 and 1 do not hold. Decoder writes begin at
 ``D + 59``, so every detection write falls in a free write cycle. A trial
-that stops after layer *n* (counted from 0 within the trial) ends at most at
-cycle ``9,240 + 50n + 100``, so a trial at the cap of five iterations
-(n = 159) ends by cycle 17,290, against the bound of
-``9,300 + 5 (1,152 x 64 / 64 + 448) = 17,300``.
+that stops after layer *n* (counted from 0 within the trial) ends at cycle
+``9,340 + 50n``, so a trial at the cap of five iterations (n = 159) ends at
+cycle 17,290, against the bound of
+``9,300 + 5 (1,152 x 64 / 64 + 448) = 17,300``. The next trial starts in the
+cycle after a trial's decision.
 
 A codeword is received in 4,608 beats before trial 0 can start, since
 engine 1 starts in the middle of it. The next codeword is accepted once the
