@@ -70,31 +70,39 @@ checks_cases_tables:
 	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(ROUTE_LEFS),--lef $(lef)) --macro '^fakeram' \
 	  --top $(DESIGN_TOP) --out $(CHECKS_BUILD)/cases/layout_picture.png
 	python3 scripts/check_clock_gating.py --netlist $(CHECK_CASES)/clock_gating_small.v \
-	  --groups $(CHECK_CASES)/clock_gating_small.tsv > /dev/null
+	  --groups $(CHECK_CASES)/clock_gating_small.tsv --floor 66.67 > /dev/null
+	python3 scripts/expect_failure.py --message "the gated share 66.67% (6 of 9) is below the floor of 66.68%" -- \
+	  python3 scripts/check_clock_gating.py --netlist $(CHECK_CASES)/clock_gating_small.v \
+	  --groups $(CHECK_CASES)/clock_gating_small.tsv --floor 66.68
+	python3 scripts/expect_failure.py --message "the listed group u_unit.* also matches gated register u_unit.data_q[0]" -- \
+	  python3 scripts/check_clock_gating.py --netlist $(CHECK_CASES)/clock_gating_small.v \
+	  --groups $(CHECK_CASES)/clock_gating_wide.tsv --floor 0
+	python3 scripts/expect_failure.py --message "ungated register u_ranker.entry[5][7]" -- \
+	  python3 scripts/check_clock_gating.py --netlist $(CHECK_CASES)/clock_gating_ranker_entry.v --floor 0
 	python3 scripts/expect_failure.py --message "ungated register u_unit.extra_q" -- \
 	  python3 scripts/check_clock_gating.py --netlist $(CHECK_CASES)/clock_gating_unlisted.v \
-	  --groups $(CHECK_CASES)/clock_gating_small.tsv
+	  --groups $(CHECK_CASES)/clock_gating_small.tsv --floor 0
 	python3 scripts/expect_failure.py --message "the listed group u_unit.spare_q matches no ungated register" -- \
 	  python3 scripts/check_clock_gating.py --netlist $(CHECK_CASES)/clock_gating_small.v \
-	  --groups $(CHECK_CASES)/clock_gating_stale.tsv
+	  --groups $(CHECK_CASES)/clock_gating_stale.tsv --floor 0
 	python3 scripts/expect_failure.py --message "driven by clock_mix (NAND2xp5_ASAP7_75t_L)" -- \
 	  python3 scripts/check_clock_gating.py --netlist $(CHECK_CASES)/clock_gating_nand_clock.v \
-	  --groups $(CHECK_CASES)/clock_gating_small.tsv
+	  --groups $(CHECK_CASES)/clock_gating_small.tsv --floor 0
 	python3 scripts/expect_failure.py --message "is clocked from port enable" -- \
 	  python3 scripts/check_clock_gating.py --netlist $(CHECK_CASES)/clock_gating_data_clock.v \
-	  --groups $(CHECK_CASES)/clock_gating_small.tsv
+	  --groups $(CHECK_CASES)/clock_gating_small.tsv --floor 0
 	python3 scripts/expect_failure.py --message "clkbuf_gated has a connection by order" -- \
 	  python3 scripts/check_clock_gating.py --netlist $(CHECK_CASES)/clock_gating_by_order.v \
-	  --groups $(CHECK_CASES)/clock_gating_small.tsv
+	  --groups $(CHECK_CASES)/clock_gating_small.tsv --floor 0
 	python3 scripts/expect_failure.py --message "macro u_table.u_macro is clocked from clk without a clock gate" -- \
 	  python3 scripts/check_clock_gating.py --netlist $(CHECK_CASES)/clock_gating_macro.v \
-	  --groups $(CHECK_CASES)/clock_gating_small.tsv
+	  --groups $(CHECK_CASES)/clock_gating_small.tsv --floor 0
 	python3 scripts/check_clock_gating.py --netlist $(CHECK_CASES)/clock_gating_spares.v \
-	  --groups $(CHECK_CASES)/clock_gating_small.tsv > $(CHECKS_BUILD)/cases/clock_gating_spares.txt
+	  --groups $(CHECK_CASES)/clock_gating_small.tsv --floor 66.67 > $(CHECKS_BUILD)/cases/clock_gating_spares.txt
 	grep "^spare flops left out of the share: 2 " $(CHECKS_BUILD)/cases/clock_gating_spares.txt
 	python3 scripts/expect_failure.py --message "ungated register spare_g001_flop_0 matches no listed group" -- \
 	  python3 scripts/check_clock_gating.py --netlist $(CHECK_CASES)/clock_gating_spare_used.v \
-	  --groups $(CHECK_CASES)/clock_gating_small.tsv
+	  --groups $(CHECK_CASES)/clock_gating_small.tsv --floor 0
 	python3 scripts/check_scan_share.py --netlist $(CHECK_CASES)/scan_shift_small.v \
 	  --chains $(CHECK_CASES)/scan_shift_small.rpt > /dev/null
 	python3 scripts/expect_failure.py --message "flop plain_flop (DFFHQNx1_ASAP7_75t_L) is off the chains" -- \

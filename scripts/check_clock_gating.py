@@ -3,10 +3,13 @@ import argparse
 import os
 import sys
 
-from flat_netlist import (CLOCK_GATE, LATCH, PASS_THROUGH, Netlist, NetlistError, read_groups, sort_into_groups,
-                          spare_flops, unit_of)
+from flat_netlist import (CLOCK_GATE, LATCH, PASS_THROUGH, Netlist, NetlistError, read_groups, rtl_name,
+                          sort_into_groups, spare_flops, unit_of)
 
 MAX_DEPTH = 256
+
+# share of 1.0, to the two decimals it was recorded with
+GATED_FLOOR = "94.42"
 
 
 def trace_clock(netlist, instance, pin):
@@ -37,13 +40,27 @@ def share(part, whole):
     return f"{100.0 * part / whole:.2f}%" if whole else "-"
 
 
+def hundredths(part, whole):
+    """A share in hundredths of a percent, rounded half up, in integers so that a boundary compares exactly."""
+    return (20000 * part + whole) // (2 * whole)
+
+
 def main():
     parser = argparse.ArgumentParser(description="share of registers clocked through a clock gate, by unit")
     parser.add_argument("--netlist", required=True, help="flat gate-level netlist")
     parser.add_argument("--groups", default=os.path.join(os.path.dirname(__file__), "ungated_registers.tsv"),
                         help="table of the registers that may run ungated, with the reason of each")
     parser.add_argument("--clocks", default="clk,axi_clk", help="ports that may clock a register")
+    parser.add_argument("--floor", default=GATED_FLOOR,
+                        help="least share of the functional registers that a clock gate drives, in percent")
     args = parser.parse_args()
+    try:
+        whole, _, fraction = args.floor.partition(".")
+        if len(fraction) > 2:
+            raise ValueError
+        floor = int(whole) * 100 + int((fraction + "00")[:2])
+    except ValueError:
+        raise SystemExit(f"error: --floor {args.floor} is not a percentage with at most two decimals")
 
     try:
         netlist = Netlist(args.netlist)
@@ -60,6 +77,7 @@ def main():
     # trace every register clock
     failures = []
     ungated = []
+    gated_names = []
     units = {}
     domains = {}
     for name in registers:
@@ -76,7 +94,9 @@ def main():
             counts = units.setdefault(key, [0, 0])
             counts[0] += 1
             counts[1] += bool(gates)
-        if not gates:
+        if gates:
+            gated_names.append(name)
+        else:
             ungated.append(name)
 
     # Spare flops are no functional registers, but a metal change can only use one whose clock reaches a port.
@@ -122,8 +142,16 @@ def main():
     if macros:
         print(f"{gated_macros} of {len(macros)} macros clocked through a clock gate")
 
+    if traced and hundredths(gated, traced) < floor:
+        failures.append(f"the gated share {share(gated, traced)} ({gated} of {traced}) is below the floor of "
+                        f"{args.floor}%")
+
     # ungated groups against the table
     members, unlisted = sort_into_groups(ungated, rows)
+    # A row names registers that run ungated for its reason, so one that also matches a gated register is wider
+    # than its reason, and would pass that register under a false one if synthesis left it ungated.
+    gated_rtl = sorted(rtl_name(name) for name in gated_names)
+    wide = {text: [name for name in gated_rtl if pattern.match(name)] for text, pattern, _ in rows}
     print(f"ungated registers by listed group ({args.groups}):")
     # Cells that the layout adds, such as the lockup latches, lie outside the RTL's units, and whether they take a
     # gated clock depends on the scan order, so their group may be empty.
@@ -131,6 +159,9 @@ def main():
         print(f"  {len(members[text]):>5}  {text}  ({reason})")
         if not members[text] and text.startswith("u_"):
             failures.append(f"the listed group {text} matches no ungated register")
+        if wide[text] and text.startswith("u_"):
+            more = f" and {len(wide[text]) - 1} more" if len(wide[text]) > 1 else ""
+            failures.append(f"the listed group {text} also matches gated register {wide[text][0]}{more}")
     for name in unlisted:
         failures.append(f"ungated register {name} matches no listed group")
 
@@ -139,8 +170,8 @@ def main():
     if failures:
         print(f"clock gating check failed ({len(failures)} faults)")
         return 1
-    print(f"clock gating: {share(gated, traced)} of the registers gated, every ungated register listed, "
-          f"{len(spares)} spare flops apart")
+    print(f"clock gating: {share(gated, traced)} of the registers gated, at least {args.floor}%, every ungated "
+          f"register listed in a group that matches no gated one, {len(spares)} spare flops apart")
     return 0
 
 
