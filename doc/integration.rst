@@ -248,9 +248,10 @@ hold margin on the paths between the trees.
 
 Clock gates drive 23,144 of the 24,512 registers and latches (94.42%), the
 204 spare flops apart, and the clock pins of all 20 SRAMs in run 13
-(23,145 of 24,513 in run 10). Every ungated register belongs to a
-group listed with its reason in ``scripts/ungated_registers.tsv``, and the
-clock gating check fails on any other.
+(23,145 of 24,513 in run 10). Every ungated register is named with its
+reason in ``scripts/ungated_registers.tsv``. The clock gating check fails on
+an ungated register that the table does not name, on a row that also matches
+a gated register, and on a share below 94.42%.
 
 The block's constraints carry a setup uncertainty of 27 ps on ``clk`` and
 50 ps on ``axi_clk`` and a hold uncertainty of 8 ps on both, in both modes.

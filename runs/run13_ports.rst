@@ -458,6 +458,43 @@ follows what the clip holds, so a window of the same place can read a
 different centre on another layout: run 11's four draws read 547. 596 of the
 die's 1,426 windows is 42% by this count.
 
+Clock gating check
+------------------
+
+The clock gating check put each ungated register into the first row of
+``scripts/ungated_registers.tsv`` that matched it, and four rows matched a
+whole unit (``u_output_stream.*``, ``u_ranker.*``, ``u_retry_sequencer.*``
+and ``u_sample_store.*``), so any register of those units that a netlist
+left ungated passed under the reason of a flag. Whether synthesis gates the
+ranker's 1,472 entry bits depends on the slack of their load enables, which
+come from the insertion compare chain; run 13 gates them, and a netlist
+that did not would have passed. The gated share was printed but compared
+with nothing.
+
+The check now fails on a row that also matches a gated register, and on a
+gated share below 94.42% at two decimals (``--floor``). Run on run 13's
+routed netlist (rebuilt by the release checkout, the SHA-256 that the
+release notes give), the old table failed on eight rows: the four above and
+four narrower ones that also covered gated data (``rank_*`` in the control
+registers took the 22 ``rank_entry`` bits, ``compare_*`` in the engines 112
+bits of ``compare_rel`` and ``compare_select``, ``*_engine`` and the lane
+buffer's ``*_q[*]``). Those rows are replaced by 35 rows that name the
+registers ungated in run 13, each with the reason read from the RTL. Every
+one is a flag, strobe or pulse that loads every cycle or has a one-bit
+enable, so none is a miss of the target.
+
+.. code-block:: text
+
+   all                                      24512   23144   94.42%
+   24512 registers, of which 2 are latches, 222 on axi_clk, 24290 on clk
+   spare flops left out of the share: 204 (spare cells for metal-only changes, outputs open), 204 on clk
+   20 of 20 macros clocked through a clock gate
+   clock gating: 94.42% of the registers gated, at least 94.42%, every ungated register listed in a group that matches no gated one, 204 spare flops apart
+
+Exactly, run 13 gates 94.4190% and 1.0 (run 9) gated 94.4193% (23,145 of
+24,513): one gated register fewer in run 13, and equal at two decimals, the
+precision of 1.0's recorded figure, which the floor takes.
+
 Not run yet on run 13
 ---------------------
 
