@@ -22,9 +22,9 @@ checks on run 13 timed the routed layout in both modes at SS, TT and FF,
 with extracted parasitics, 5% OCV and the specification's uncertainty,
 measured the power on the workload at TT and ran the testbench; the worst
 slacks, the ``shift`` figures, the power and the workload's cycle count
-below come from them. Sign-off's clock check, the IR drop and the DRC deck
-on the default draw have not run on run 13 yet; the figures below for them
-are those of release 1.1.
+below come from them. Sign-off's clock check, the IR drop, LVS and the DRC
+deck on the default draw come from the release run of 1.2 (a clean
+checkout of 08d3c9f, which rebuilt run 13), which gave SIGNOFF PASS.
 
 Release 1.1 (commit 9d9ae84) is run 11, run 10 with the ECO's limits
 repaired once more. Its release run passed with an IR drop of 1.83% on
@@ -202,9 +202,9 @@ The clock skew check counts 24,512 (``clk``, the spare flops included) and
 and 16.6 ps apart at SS, TT and FF. In run 10 the ``clk`` tree had six
 buffer levels above the clock gates and 62.8 mm of wire. The plan bounds
 the difference of the mean arrivals at 44.5 ps, 5% of the ``clk`` period,
-at every corner. The release run of 1.1 (run 11) gave a skew of 45.8 ps
-within ``clk``, 21.5 ps at the port registers and a worst clock slew of
-39.6 ps; sign-off's clock check has not yet run on run 13. The timing
+at every corner. The release run of 1.2 gave a skew of 59.6 ps within
+``clk``, 18.3 ps at the port registers against 44.5 ps and a worst clock
+slew of 40.3 ps against 60 ps (1.1: 45.8, 21.5 and 39.6 ps). The timing
 models carry each tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on its clock pin, so a top-level tree can be
 balanced against the block.
@@ -749,19 +749,20 @@ modelled as a 16 um square pad that feeds the M9 straps of its rail beneath
 it at points 4 um apart, with no drop above the pad. Every SRAM is modelled
 at 3 mW while accessed.
 
-.. list-table:: Static IR drop at TT (0.7 V), release runs of run 10 and of release 1.1 (run 11)
+.. list-table:: Static IR drop at TT (0.7 V), release run of 1.2 (run 13)
    :header-rows: 1
 
    * - figure
      - value
    * - static drop, VDD
-     - 1.83% (12.8 mV), at the ranker's SRAM
+     - 1.83% (12.8 mV), at the ranker's SRAM (1.83% in 1.1)
    * - static drop, VSS
-     - 1.36% (9.5 mV), at a clock buffer near the notch's lower edge
+     - 1.45% (10.1 mV), at a clock leaf buffer near the top edge, at
+       (257.3, 286.7) um (1.36% in 1.1)
    * - share of the 3% limit left to the levels above, VDD
      - 1.17% (8.2 mV)
    * - share of the 3% limit left to the levels above, VSS
-     - 1.64% (11.5 mV)
+     - 1.55% (10.9 mV)
 
 The drops of the levels add, so the package, bumps and top grid together
 must stay within the shares above at the bump positions that the analysis
@@ -982,9 +983,6 @@ Open items
 
 Release 1.2 is the layout of run 13. These items stand open:
 
-* Release 1.2 has not had its release run yet, so sign-off's clock check,
-  IR drop, gate-level simulation, DRC on the default draw and LVS have not
-  judged its layout.
 * The routed cells (128,463 with 2,762 spares, 125,701 apart from them),
   the cell area (20,328.9 um2, 20,008.8 apart from the spares) and the
   power set by the design (57.81 mW) miss the targets of 1.1 (125,000
@@ -995,10 +993,10 @@ Release 1.2 is the layout of run 13. These items stand open:
   1.1 to 19.8 ps (see Clocks).
 * Three surviving mutants stand in ``signoff/pending``, each with the reason
   that no case detects it.
-* The DRC deck has run on seeds 1 to 3 of run 13 and the default draw of
-  1.1, 286 of the die's 1,426 windows each (596 distinct windows by the
-  clips' centres), and the others were not run. Run 13's default draw
-  comes with its release run.
+* The DRC deck has run on the default draw and seeds 1 to 3 of run 13,
+  286 of the die's 1,426 windows each. With 1.1's default draw in place of
+  run 13's, the draws cover 596 distinct windows by the clips' centres;
+  the others were not run.
 * The abstract obstructs M9 and Pad over the whole L. A top that lands
   supply vias on the block's M9 straps from above needs those obstructions
   lifted over the straps.

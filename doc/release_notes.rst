@@ -94,16 +94,28 @@ those of 1.1 (the routed abstract is byte-identical to 1.1's), and the
      -
    * - static IR drop, VDD and VSS
      - 1.83% and 1.36%
-     - not yet judged on run 13
+     - 1.83% and 1.45%
      - at most 3%
+   * - clock skew within ``clk``, sign-off's clock check
+     - 45.8 ps
+     - 59.6 ps
+     -
+   * - port register skew at SS and worst clock slew
+     - 21.5 ps and 39.6 ps
+     - 18.3 ps and 40.3 ps
+     - at most 44.5 ps and 60 ps
    * - drawing check, markers outside the stock rules
      - 0 (default draw, release run)
-     - 0 (seeds 1, 2 and 3)
+     - 0 (default draw, release run; seeds 1, 2 and 3)
      - 0
+   * - LVS
+     - clean
+     - clean (0 opens in 131,664 nets, 0 shorts)
+     - clean
 
-The figures of 1.2 come from sign-off's recorded checks and its electrical
-check on run 13, and from ``make checks_routed`` and ``make spares`` on run
-13 (``runs/``, run 13). Cells and area are the routed database's. The trial
+The figures of 1.2 come from its release run, from sign-off's recorded
+checks and its electrical check on run 13, and from ``make checks_routed``
+and ``make spares`` on run 13 (``runs/``, run 13). Cells and area are the routed database's. The trial
 patch on run 13 used one spare, changed 2 nets and no cell in 35 s, reads
 ``ID`` as 0x5244_0101, and passed sign-off's frozen check with 0 changes to
 the base layers, pins, pin order and outline.
@@ -152,9 +164,11 @@ The timing models and the constraints changed with the layout; the
 abstract did not. The sums are those of run 13's build (``make view_sums``
 and ``sha256sum views/*``).
 
-Release 1.2's release run has not run yet. Its release commit will be
-named here with the release run's verdict; until then 1.1 (commit 9d9ae84)
-is the released layout, and it stays buildable from its commit.
+The release commit of 1.2 is 08d3c9f. ``make signoff SIGNOFF_ARGS=--release``
+from a clean checkout of it rebuilt run 13 and gave SIGNOFF PASS, and the
+files it rebuilt have the sums above. Later commits change documents, run
+records and the project's own clock gating check, none of them an input of
+the layout.
 
 Release 1.1
 -----------

@@ -495,9 +495,55 @@ Exactly, run 13 gates 94.4190% and 1.0 (run 9) gated 94.4193% (23,145 of
 24,513): one gated register fewer in run 13, and equal at two decimals, the
 precision of 1.0's recorded figure, which the floor takes.
 
-Not run yet on run 13
----------------------
+Release run
+-----------
 
-IR drop, clocks, gatesim, LVS, the drawing check on the default draw and
-the release run. The first start of seed 1 (four cores, last session) was
-stopped after 28 minutes with 67 of its 286 windows reported.
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of 08d3c9f,
+which builds the layout of run 13, alone on the machine, gave SIGNOFF PASS
+in 102 minutes: about 12 for the layout at four threads and 5,414 s for
+sign-off. The checkout was left as cloned, and the GDS, netlist and SPEF
+that it rebuilt have the sizes and SHA-256 sums that the release notes
+give for 1.2 (``make view_sums``).
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  gatesim      22 of 22 items passed, 1190 s
+   PASS  rtl          6 of 6 items passed, 1337 s
+   PASS  drc          3 of 3 items passed, 1742 s
+         note: the deck ran on 286 of the die's 1426 windows; --seed draws others
+         note: 265445 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  lvs          7 of 7 items passed, 1928 s
+   PASS  slack        36 of 36 items passed, 3146 s
+   PASS  clocks       16 of 16 items passed, 4456 s
+   PASS  ir           2 of 2 items passed, 4927 s
+   PASS  routing      6 of 6 items passed, 5414 s
+   SIGNOFF PASS retry_decoder: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The checks that had not run on run 13 before read as follows. Static IR
+drop is 1.83% (12.8 mV, at the ranker's SRAM) on VDD and 1.45% (10.1 mV,
+at a clock leaf buffer) on VSS, against 3%; 1.1 read 1.83% and 1.36%. The
+clock check gives a skew of 59.6 ps within ``clk`` (45.8 ps in 1.1), a
+port register skew of 18.3 ps at SS against 44.5 ps (21.5 ps in 1.1) and
+a worst clock slew of 40.3 ps at TT against 60 ps (39.6 ps in 1.1). LVS
+found no open in 131,664 nets, no short and every one of the 255 port
+labels on its pin. Gate-level simulation passed all eleven runs on the
+synthesized and the final netlist from four start states. The default
+draw of the drawing check gave no marker outside the 16 stock rules on its
+286 windows (285 distinct by their centres), with 265,445 in those. The
+slack, power and record figures equal those of the record run above. The
+skew within ``clk`` grew by 13.8 ps against 1.1; it has no limit of its
+own, and the port registers, whose skew the budgets depend on, lie closer
+to the mean than in 1.1. Its cause has not been traced.
+
+The clips of seeds 1 to 3 are build outputs that are no longer at hand, so
+the windows of this default
+draw have not been added to the count of 596 distinct windows above, which
+took 1.1's default draw in its place.
+
+``make checks_routed`` on the release checkout's build, with the clock
+gating check of the section above, passed in 2.5 minutes: SLVT 3.72%,
+every spare group complete, the shift simulation of all eight chains, the
+per-bank report, the clock skew check (phase error at FF 19.8 and
+29.2 ps, as before), clock gating 94.42%, scan share 24,510 of 24,510, the
+port buffers, the abstract's pins and the timing models.

@@ -162,14 +162,15 @@ uncertainty of the specification. Before the clock tree, clocks are ideal.
      - 7ab123d
      - every port buffered, its net kept from repairs; ECO repairs with
        each corner's port budgets, in two rounds, hold cells only under the
-       margin
+       margin; release run of 1.2 (08d3c9f)
      - +25.5 (flow, one corner a session); +25.7 (sign-off's record)
      - 0
      - +12.0 (FF, flow and sign-off's record)
      - 2,221 congested regions after the global-route repair
      - no router marker, no slew or capacitance violation on the final
-       extraction; sign-off's routing check clean; drawing check seeds 1
-       to 3 with no marker outside the stock rules
+       extraction; sign-off's routing check clean; drawing check on the
+       default draw and seeds 1 to 3 with no marker outside the stock
+       rules, LVS clean
      - 128,463 (2,762 spares)
      - 20,329 (320 spares)
      - :doc:`run13_ports`
