@@ -534,7 +534,44 @@ draw of the drawing check gave no marker outside the 16 stock rules on its
 slack, power and record figures equal those of the record run above. The
 skew within ``clk`` grew by 13.8 ps against 1.1; it has no limit of its
 own, and the port registers, whose skew the budgets depend on, lie closer
-to the mean than in 1.1. Its cause has not been traced.
+to the mean than in 1.1.
+
+To see where the skew grew, 1.1's layout was rebuilt from a clean checkout
+of 9d9ae84 (``make route``, 17 minutes; its clock skew check reads the
+means 2.8, 10.0 and 16.6 ps apart and a phase error of 38.0 ps at FF, as
+1.1's notes give), and the latency at SS of every ``clk`` register clock
+pin was dumped from both layouts with the clock skew check's own timing
+set-up:
+
+.. list-table:: ``clk`` latency at SS (ps), register clock pins
+   :header-rows: 1
+
+   * - layout
+     - least
+     - 1st percentile
+     - median
+     - 99th percentile
+     - most
+   * - 1.1 (run 11)
+     - 306.1
+     - 309.9
+     - 320.7
+     - 341.6
+     - 350.0
+   * - 1.2 (run 13)
+     - 281.6
+     - 297.2
+     - 308.0
+     - 324.9
+     - 343.4
+
+The bulk of the tree arrives 12.9 ps earlier on average (the registers of
+both layouts compared one by one), and its middle 98% is narrower than in
+1.1. The spread grows at the tails: the latest sinks, the address
+registers of banks 3 and 4, still arrive at 343 ps as in 1.1, while the
+earliest, lane 48's and lane 16's input registers and three SRAM clock
+pins, arrive 22 to 48 ps earlier than in 1.1. Why the tree builder left the bank
+address registers late has not been traced.
 
 The clips of seeds 1 to 3 are build outputs that are no longer at hand, so
 the windows of this default
